@@ -2,7 +2,11 @@
 package ulc_pkg;
 
   // combining array
+`ifdef ULC_NUM_CMAC
+  localparam int NUM_CMAC = `ULC_NUM_CMAC;
+`else
   localparam int NUM_CMAC = 4;
+`endif
   localparam int CHAINS_PER_PART = 8;
   localparam int LAYERS = 4;
   localparam int BLOCK_CLOCKS = 32;
