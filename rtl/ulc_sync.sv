@@ -1,9 +1,7 @@
 // Two-stage bit synchronizer
-module ulc_sync #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+// The stages have no reset: what they feed is held in reset for longer than two clocks.
+module ulc_sync (
   input  logic clk,
-  input  logic rst,
   input  logic d,
   output logic q
 );
@@ -11,13 +9,8 @@ module ulc_sync #(
   logic meta;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      meta <= RESET_VALUE;
-      q <= RESET_VALUE;
-    end else begin
-      meta <= d;
-      q <= meta;
-    end
+    meta <= d;
+    q <= meta;
   end
 
 endmodule
