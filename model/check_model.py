@@ -3,13 +3,14 @@
 import os
 import sys
 import traceback
+from dataclasses import replace
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import plain  # noqa: E402
-from combine import block_schedule, combine_symbol, combine_symbol_blocks, output_words  # noqa: E402
+from combine import block_schedule, combine_symbol_blocks, final_adder, output_words, partial_sum  # noqa: E402
 from compute_outputs import compute_outputs  # noqa: E402
 from control import (KIND_ABORTED, KIND_DEAD, KIND_REQUEUED, KIND_SATURATED, ProtocolError,  # noqa: E402
                      Transactions)
@@ -18,7 +19,7 @@ from downdate import downdate, front_end, partition_update  # noqa: E402
 from fixed import round_shift, saturate  # noqa: E402
 from host import (GRAM_SCALE, WEIGHT_SCALE, host_set, random_channel, stored_gram,  # noqa: E402
                   stored_weights, strong_chain_channel, weights_float, gram_float)
-from words import (CHAINS, GROUPS, GramSet, WeightSet, gram_address, gram_set_from_words,  # noqa: E402
+from words import (CHAINS, GROUPS, WeightSet, gram_address, gram_set_from_words,  # noqa: E402
                    gram_set_words, sample_word, weight_address, weight_set_from_words, weight_set_words)
 
 # Tolerance against floating-point MMSE, in weight LSB (2^-15). The stored Gram is rounded to
@@ -121,9 +122,7 @@ def saturated_update(v_re, v_im, front, fraction_bits):
     scale = 1 << fraction_bits
     b_re = saturate(np.floor(b_true.real * scale + 0.5).astype(np.int64), 16)
     b_im = saturate(np.floor(b_true.imag * scale + 0.5).astype(np.int64), 16)
-    fake = type(front)(**{**front.__dict__, "b_re": b_re, "b_im": b_im,
-                          "exponent": 14 - fraction_bits})
-    return partition_update(v_re, v_im, fake)
+    return partition_update(v_re, v_im, replace(front, b_re=b_re, b_im=b_im, exponent=14 - fraction_bits))
 
 
 def check_strong_chain(tolerance=TOLERANCE_LSB, noise=0.023):
@@ -156,12 +155,9 @@ def check_strong_chain(tolerance=TOLERANCE_LSB, noise=0.023):
 
 def check_plain_downdate():
     rng = np.random.default_rng(300)
-    stored_w, stored_g = (f(x) for f, x in zip((stored_weights, stored_gram),
-                                                host_set(random_channel(rng), 0.5)))
-    strong = host_set(strong_chain_channel(rng, 9), 0.023)
-    strong_w, strong_g = stored_weights(strong[0]), stored_gram(strong[1])
+    cases = [(*stored_set(random_channel(rng), 0.5), 5), (*stored_set(strong_chain_channel(rng, 9), 0.023), 9)]
     exponents = set()
-    for weights, gram, chain in ((stored_w, stored_g, 5), (strong_w, strong_g, 9)):
+    for weights, gram, chain in cases:
         new_weights, new_gram, _ = downdate(weights, gram, chain)
         model_words = weight_set_words(new_weights)
         model_rows = gram_set_words(new_gram)
@@ -200,7 +196,6 @@ def check_saturation_corners():
         got = (plain.field(first, 0, 16), plain.field(first, 16, 16))
         expect(got == expected, f"{sample} x {weight}: output {got}, expected {expected}")
     upper = np.full((1, 4), 1 << 30)
-    from combine import partial_sum, final_adder
     expect(partial_sum(upper, 0)[0, 0] == 1 << 22, "upper partial sum of 2^30")
     lower = partial_sum(upper, partial_sum(upper, 0))
     expect(lower[0, 0] == (1 << 23) - 1, "lower partial sum saturates")
@@ -284,6 +279,11 @@ def session_beats(weights, gram, weight_count=None):
     return beats
 
 
+def stored_set(channel, noise):
+    weights, grams = host_set(channel, noise)
+    return stored_weights(weights), stored_gram(grams)
+
+
 def send(model, beats):
     for beat in beats:
         expect(model.beat(*beat), f"beat {beat[0]:#x} refused")
@@ -291,8 +291,7 @@ def send(model, beats):
 
 def check_transactions():
     rng = np.random.default_rng(500)
-    set0 = [f(x) for f, x in zip((stored_weights, stored_gram), host_set(random_channel(rng), 0.5))]
-    set1 = [f(x) for f, x in zip((stored_weights, stored_gram), host_set(random_channel(rng), 0.5))]
+    set0, set1 = (stored_set(random_channel(rng), 0.5) for _ in range(2))
     dd5 = downdate(*set0, 5)[:2]
     dd5_21 = downdate(*dd5, 21)[:2]
     dd12 = downdate(*set0, 12)[:2]
@@ -379,17 +378,34 @@ def check_transactions():
     expect(model.active_weights()[0] == dd1_30[0] and model.gram == dd1_30[1], "set1 without 30")
 
     # protocol errors
-    for bad in ([(gram_address(0), 0, False), (weight_address(0, 0, 0), 0, True)],
-                [(weight_address(0, 0, 0), 0, True)]):
+    bad_sessions = {
+        "weight beat after a Gram beat": [(gram_address(0), 0, False), (weight_address(0, 0, 0), 0, False)],
+        "ld_last on a weight beat": [(weight_address(0, 0, 0), 0, True)],
+    }
+    for rule, beats in bad_sessions.items():
+        fresh = Transactions()
         try:
-            Transactions().beat(*bad[0]) and Transactions().beat(*bad[-1])
-            fresh = Transactions()
-            for beat in bad:
+            for beat in beats:
                 fresh.beat(*beat)
         except ProtocolError:
             continue
-        raise CheckFailed(f"no protocol error for {bad}")
-    return "load, one and two faults, in place after a commit, abort and drop, re-queue, wait for ld_last"
+        raise CheckFailed(f"no protocol error: {rule}")
+
+    # a flag before the first commit waits for it, and the mask outlives a core reset
+    model = Transactions()
+    model.flags(1 << 2, 0)
+    expect(model.running is None and model.ld_ready, "downdate before the first commit")
+    send(model, session_beats(*set1))
+    expect(model.running.chain == 2 and model.running.kind == KIND_DEAD, "flag before the commit dropped")
+    expect(model.running.read_copy == model.idle, "first set not downdated in place")
+    model.downdate_done()
+    model.first_sample()
+    expect(model.active_weights()[0] == downdate(*set1, 2)[0], "set1 without 2")
+    model.core_reset()
+    send(model, session_beats(*set1))
+    expect(model.running.chain == 2 and model.running.kind == KIND_REQUEUED, "mask lost at a core reset")
+    return ("load, one and two faults, in place after a commit, abort and drop, re-queue, wait for ld_last, "
+            "protocol errors, a flag before the first commit")
 
 
 def check_vectors(folder=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")):
