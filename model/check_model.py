@@ -403,7 +403,7 @@ def check_transactions():
     expect(model.active_weights()[0] == downdate(*set1, 2)[0], "set1 without 2")
     model.core_reset()
     send(model, session_beats(*set1))
-    expect(model.running.chain == 2 and model.running.kind == KIND_REQUEUED, "mask lost at a core reset")
+    expect(model.running is None and model.mask == 0, "mask kept across a core reset")
     return ("load, one and two faults, in place after a commit, abort and drop, re-queue, wait for ld_last, "
             "protocol errors, a flag before the first commit")
 

@@ -63,6 +63,7 @@ class Transactions:
         self.queue = {}
         self.running = None
         self.committed = False
+        self.mask = 0
 
     @property
     def idle(self):

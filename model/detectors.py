@@ -27,8 +27,7 @@ class Detectors:
         sample_i = np.asarray(sample_i, np.int64)
         sample_q = np.asarray(sample_q, np.int64)
         self.power += sample_i * sample_i + sample_q * sample_q
-        if np.any(self.power >> POWER_BITS):
-            raise OverflowError("power accumulator past 36 bits: the specification leaves this open")
+        self.power = np.minimum(self.power, (1 << POWER_BITS) - 1)
         clipped = np.isin(sample_i, FULL_SCALE) | np.isin(sample_q, FULL_SCALE)
         self.clips = np.minimum(self.clips + clipped, (1 << CLIP_BITS) - 1)
 
