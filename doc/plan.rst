@@ -1,0 +1,729 @@
+Shishi-ULC specification
+========================
+
+Shishi-ULC is the uplink combiner of a 32T32R massive-MIMO radio unit. It takes the frequency-domain
+samples of 32 receive chains for one 100 MHz carrier, combines them into four MIMO layers one subcarrier
+at a time, and repairs its own combining weights when a chain fails. The radio ASIC carries two of them,
+one per carrier. The block is built in ASAP7 as a top level (the spine) around four copies of one
+hardened partition, each owning eight chains, and runs at 1,105.92 MHz.
+
+The ports and registers, with every rule a testbench needs, are in the interface specification. This
+document explains how the design works and why its sizes are what they are.
+
+
+Numbers
+-------
+
+Every other figure in this document follows from the few in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Sample rate
+     - 122.88 Msps
+     - 4,096-point FFT at 30 kHz spacing
+   * - Core clock ``clk``
+     - 1,105.92 MHz
+     - nine times the sample rate, so one clock is 904.22 ps (904.2 ps in the constraints)
+   * - Symbol
+     - 39,456 clocks
+     - 4,096 + 288 samples of 9 clocks each
+   * - Carrier
+     - 3,276 subcarriers
+     - 273 PRBs of 12 subcarriers
+   * - Groups
+     - 69 used, 72 held
+     - 4 PRBs (48 subcarriers) share one weight set, 3,276 / 48 = 68.25
+   * - Combining time
+     - 8 clocks a subcarrier
+     - 32 clocks for a block of four subcarriers (section Combining)
+   * - Load
+     - 66%
+     - 3,276 x 8 = 26,208 of 39,456 clocks
+   * - Register ring clock ``ring_clk``
+     - 100 MHz
+     - asynchronous to ``clk``
+
+A lane from a realistic FFT carries eight chains whose transforms each give one bin every nine clocks,
+so it delivers eight samples in nine clocks while bins are valid and nothing during the cyclic prefix
+and guard bins. The 3,276 subcarriers of a symbol then arrive in 29,484 clocks and leave 9,972 clocks
+idle. We design for lanes at one sample per clock as well.
+
+
+Combining
+---------
+
+Data flow
+~~~~~~~~~
+
+Each of the four sample lanes carries the eight chains of one partition, subcarrier-major and
+chain-minor, so a subcarrier is eight consecutive samples. The spine takes each lane into its own
+four-entry skid FIFO and pops all four lanes together. The popped samples go to the detectors and, one
+lane each, to the four partitions (lane 0 to ``u_part_nw``, 1 to ``u_part_sw``, 2 to ``u_part_ne``, 3 to
+``u_part_se``). The partitions run in lockstep and never stall, and the only flow control is at the lane
+join.
+
+The combining weights are stored conjugated, so that layer l of the output is the plain sum over the 32
+chains of v(n,l) x(n). Each partition forms the sum over its own eight chains, adds the sum of the
+partition above it, and passes the result down. The spine's final adder adds the two lower partitions'
+sums and writes one 128-bit word per subcarrier into the output FIFO.
+
+Block schedule
+~~~~~~~~~~~~~~
+
+A partition has ``NUM_CMAC`` complex multiply-accumulators (CMACs), written N below, and works on blocks
+of N consecutive subcarriers. Blocks start at the first subcarrier of every symbol. Because 3,276 and 48
+are multiples of 3 and of 4, a block never crosses a group or a symbol.
+
+The samples of a block are written into one half of a double-buffered sample store as they arrive. In the
+clock after the last one arrives (block completion), processing starts and takes exactly 32 clocks. In
+processing clock t = 4n + l (chain n from 0 to 7, layer l from 0 to 3), CMAC k multiplies the sample of
+subcarrier k and chain n by v(n,l) and adds the product to its layer-l accumulator. One weight word holds
+all four layers of one chain, so the weight bank is read once every four clocks and each word serves all
+N CMACs. After processing, the N results leave on ``ps_out_`` one per clock, in subcarrier order.
+
+The join lets block completions follow each other by at least 32 clocks and pops at most 8N samples in any
+32 clocks. A block of the store is then free in time. Say block b-1 completes at clock C. It reads its half
+of the store in clocks C to C+31. Block b completes at C+32 or later, and block b+1, which writes the same
+half, sends its first sample after block b's last, so no earlier than C+32. The weight copy that a block
+uses is the one selected at its first sample and travels with the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``NUM_CMAC``
+     - Per subcarrier
+     - Symbol
+     - Load
+   * - 4
+     - 32 / 4 = 8 clocks
+     - 26,208 clocks
+     - 66% of 39,456
+   * - 3
+     - 32 / 3 = 10.67 clocks
+     - 34,944 clocks
+     - 89% of 39,456
+
+Both counts leave the partition ahead of a full carrier. At N = 3 the join runs slower than a realistic
+lane (one subcarrier in 9 clocks), so the lanes are held back during the symbol and catch up in the 4,512
+clocks of the cyclic prefix and guard bins.
+
+``NUM_CMAC`` is a package parameter in {3, 4}, planned at 4. It is set at the first synthesis to the value
+whose cell count is nearest the estimate of 28,000 cells a partition, and entered here then.
+
+Partial sums and the lower feed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ps_out_data`` is driven straight from registers and ``ps_in_data`` goes straight into registers, so the
+hop from an upper partition to the one below is register to register with only wire and buffers between.
+The upper sum of subcarrier k sits in the upper ``ps_out_`` register one clock after the upper partition
+has finished it, and in the lower ``ps_in_`` register one clock later. We therefore give the lower
+partitions (sw, se) every sample and every ``smp_`` control exactly two clocks after the upper ones (nw,
+ne). The lower partition then finishes subcarrier k in the very clock its ``ps_in_`` register holds the
+upper sum, and the four partitions stay identical. The upper partitions' ``ps_in_`` pins are tied to zero
+at the top. The output FIFO's credit counts the two extra clocks.
+
+Final adder and output FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final adder adds the sw and se sums per layer and component, rounds, saturates and writes one word into
+the output FIFO, with ``out_tlast`` on the last subcarrier of a symbol. The join takes one output slot at the
+first sample of every subcarrier that it pops and gets it back when a word leaves the output port, so the
+FIFO never overflows. It holds 16 words, with 17 slots counting the output register. With ``out_tready``
+high, four words leave every 32 clocks at N = 4, so the FIFO only fills when the consumer stalls.
+
+``out_tready`` drives the output register's load enable and the FIFO pop directly. A ready taken through a
+register would repeat or drop a beat.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+Qm.n is signed two's complement with m integer bits, sign included, and n fraction bits. Rounding is half
+up, round(v, s) = (v + 2^(s-1)) >> s with an arithmetic shift, and round(v, 0) = v. sat(v, N) clamps v to
+the N-bit signed range. The model, the RTL and the testbench follow these formats bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Sample I, Q
+     - Q1.11
+     - 12 bits each, from the lane as ``{Q, I}``
+   * - Weight v, Re and Im
+     - Q1.15
+     - stored conjugated, 16 bits each
+   * - Combining accumulator
+     - 32 bits at 2^-26
+     - re += vr xr - vi xi, im += vr xi + vi xr, exact over eight chains
+   * - Partial sum p
+     - Q6.18
+     - p = sat(round(acc, 8), 24), then ``ps_out`` = sat(p + ``ps_in``, 24)
+   * - Output
+     - Q5.11
+     - sat(round(s_sw + s_se, 7), 16), the sum taken exactly in 25 bits
+   * - Gram entry
+     - Q7.9
+     - Gs = conj(G), 16 bits
+   * - a
+     - Q4.12
+     - a_l = sat(round(sum_k Gs(l,k) conj(v_f,k), 12), 16), the sum exact at 2^-24
+   * - p, alpha
+     - 2^-27
+     - p = sum_l (vr_l ar_l - vi_l ai_l), alpha = 2^27 - p clamped to [2^13, 2^27]
+   * - m (reciprocal)
+     - unsigned Q2.14
+     - m = floor(2^41 / A) with A = alpha << e in (2^26, 2^27]
+   * - b, exponent
+     - Q2.14, 4 bits
+     - b_l = sat(round(v_f,l m, 15), 16), true value b x 2^exp with exp = e
+   * - c
+     - Q1.15
+     - c = sat(round(sum_l v_n,l a_l, 12), 16), the sum exact at 2^-27
+
+The accumulator cannot overflow. One real part is at most 2 x 2^11 x 2^15 = 2^27 in magnitude and eight
+of them stay below 2^30. The output has the same LSB as a sample.
+
+
+Load and swap
+-------------
+
+The weight bank
+~~~~~~~~~~~~~~~
+
+Each partition keeps two copies of its 576 weight words (72 groups of eight chains) in five 256x128 SRAMs.
+Word i = 8g + c of copy k is held in SRAM (i mod 5) at row 128k + (i div 5), so rows 0 to 115 and 128 to 243
+are used. One copy is active and feeds the combiner, and the other is idle and takes loads and
+corrections. A copy-select bit in each partition follows ``smp_swap``. It starts at copy 0 after a core
+reset.
+
+Read data from the SRAM is registered after the five-way select, because the SRAM's clock-to-output time
+(218 ps typical, taken 10% slower) and the select leave no room for a multiplier in the same clock. The SRAM
+wrappers register read data only in the clock after a read with ``ce_in`` high.
+
+SRAM arbitration
+~~~~~~~~~~~~~~~~
+
+The combiner's read always takes its SRAM. Load writes, downdate reads and writes, and readback reads share
+one further access a clock, on any SRAM that the combiner leaves free, granted round robin. The combiner
+reads once in four clocks, so in three clocks of four every SRAM is free, and an eligible requester waits
+at most a few clocks. The order among these three requesters is free. The rules of section Ordering rules
+keep them from meeting on one word.
+
+The two Gram SRAMs in the spine have no combiner. The Gram beats of a load write them, and the downdate
+front end reads and rewrites them. These never overlap, because ``ld_ready`` is low while a downdate runs
+and a downdate never starts during Gram beats.
+
+Load sessions
+~~~~~~~~~~~~~
+
+The host sends weights and Gram matrices on the 128-bit load stream. A session writes weight words into the
+idle copy, then the 144 Gram beats (two for each of the 72 groups) into the Gram SRAMs, back to back, and
+marks its last beat with ``ld_last``, which commits it. Any beat opens a session. A commit arms a swap.
+
+Weight beats leave the spine through a small beat buffer and a credit of eight writes for each partition,
+and each partition reports when all its accepted writes have reached the SRAMs. A swap is armed only when
+every partition reports this and the Gram writes are done. A set committed with ``ld_last`` right before a
+symbol's first sample therefore never swaps in ahead of its own last write.
+
+Swap and guard
+~~~~~~~~~~~~~~
+
+The spine swaps copies at the first sample of a symbol, by sending ``smp_swap`` with that sample to all
+four partitions. A symbol therefore never mixes two sets. After a swap the partitions still read the old
+copy, now idle, for the previous symbol's last block. That block can complete just before the swap and then
+reads for 32 clocks of processing, two clocks of lower feed and a few clocks of pin registers and read
+pipeline, about 40 clocks. For 80 clocks after a swap, twice that, ``ld_ready`` stays low and no downdate
+starts.
+
+``ld_ready`` is low during a core reset, from a commit or a ``fault_done`` until its swap and the guard,
+while a downdate runs, and while one is being armed. The last rule has one exception. While a session sends
+its Gram beats, a waiting downdate holds nothing, and the beats go on to ``ld_last``. So at most one set
+waits for a swap.
+
+
+Detectors
+---------
+
+The spine taps every popped sample into the detector of its chain. Over one symbol a detector sums the power
+I^2 + Q^2 in 36 bits and counts clipped samples, those with either component at -2048 or 2047, in 12
+saturating bits. At the popped ``tlast`` it flags the chain dead when (power >> 4) < ``THR_POWER`` and
+saturated when the clip count exceeds ``THR_CLIP``. A chain that is both is reported dead. The thresholds
+come from the register ring. Their reset values (0 and 0xFFF) can never flag.
+
+A detector compares only at the end of a symbol whose first sample it saw since the last core reset. A reset
+released in mid-symbol would otherwise compare a partial power sum and flag every chain.
+
+The 36 bits hold the largest sum with room to spare. One sample gives at most 2 x 2^22 = 2^23, and 3,456
+subcarriers (72 groups) give less than 2^35.
+
+
+Fault handling
+--------------
+
+The downdate
+~~~~~~~~~~~~
+
+With channel matrix H and noise power sigma^2, the MMSE combiner is W = H G^-1 with G = H^H H + sigma^2 I (4
+x 4, Hermitian). The host loads v = conj(W) as weights and Gs = conj(G) as Gram matrices, so every step
+below works on stored words as they are. When chain f fails, we remove it from every group by a
+Sherman-Morrison update instead of waiting for the host. For each of the 72 groups the spine
+
+1. fetches the failed chain's word v_f over ``rb_`` from the partition that owns it,
+2. reads Gs and forms a = Gs v_f^H, which is the conjugated channel row of chain f,
+3. forms alpha = 1 - v_f a, which lies between 0 and 1 for a valid Gs, its reciprocal, and b = v_f / alpha,
+4. writes Gs - a a^H back, so that a later fault works on the reduced matrix,
+5. broadcasts a, b, its exponent, the group and f on ``dd_`` to all four partitions.
+
+Each partition then rewrites every chain n of that group as v' = v + (v . a) b in the idle copy, and writes
+zero for chain f itself. The formats are in section Fixed-point formats. In the partition,
+d_l = c b_l is exact at 2^-29, and v'_l = sat(v_n,l + round(d_l, 14 - exp), 16). The Gram update is
+Gs'(k,l) = sat(Gs(k,l) - round(a_k conj(a_l), 15), 16) for the ten stored entries with k <= l, real part
+only on the diagonal. The model checks the bit-exact result against an MMSE solution recomputed without
+chain f.
+
+The exponent
+~~~~~~~~~~~~
+
+1/alpha has no upper bound, so b cannot be sent in a fixed format. The front end shifts alpha left by e
+places (0 to 14) into (2^26, 2^27], takes the mantissa m = floor(2^41 / A) in [2^14, 2^15), and sends b as a
+Q2.14 mantissa with exp = e on ``dd_exp``. The partitions shift each product by the exponent before adding it
+to the weight. Take one layer where the failed chain has h = 1, the 31 others h = 0.1 and sigma^2 = 0.023.
+Then v_f = 0.75, every survivor has v = 0.075, a = 1 and alpha = 0.25. The front end finds e = 2, m = 1.0 and
+b = 0.75 x 2^2 = 3, and each survivor becomes 0.075 + 0.075 x 3 = 0.3, as an MMSE solution without chain f
+gives. In a fixed Q1.15 format b would saturate at 1 and the survivors would get half of that.
+
+Alpha is clamped at 2^-14. Random channels give alpha near 0.88, far above.
+
+Budget
+~~~~~~
+
+Each partition has one real 16 x 16 multiply-accumulator for the downdate. A chain takes 16 real products for
+c = v . a and 16 for d = c b, so 32, and a group of eight chains 256. Two chains are interleaved, so the
+multiplier never waits for a sum to finish. The spine front end has two real multipliers and needs about 118
+real products a group, so it computes group g+1 while the partitions apply group g, and broadcasts it once all
+four have raised ``dd_done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Clocks
+   * - Multiply-accumulates, 8 chains x 32 x 72 groups
+     - 18,432
+   * - Overhead, at most 40 a group (broadcast, pipeline, ``dd_done``)
+     - 72 x 40 = 2,880
+   * - Start (detector compare, arming, first readback, group 0 front end, or a wait for ``ld_last``)
+     - 300
+   * - Total from the flagged symbol's ``tlast`` to ``fault_done``
+     - 21,612
+
+The requirement is 24,000 clocks, which leaves 2,388. The start allowance holds the longest of the waits
+that can come first: the 144 Gram beats of a session that is sending them, or the 80-clock swap guard.
+Both never occur together, because ``ld_ready`` is low during the guard.
+
+Two chains flagged at one ``tlast`` are handled one after the other, so the second ``fault_done`` comes within
+2 x 21,612 = 43,224 clocks. With one multiplier per partition the 36,864 clocks of work cannot be shortened,
+and the interface states this bound.
+
+Fault controller
+~~~~~~~~~~~~~~~~
+
+A flagged chain that is neither excluded nor already queued joins a queue. The controller handles one chain
+at a time, lowest number first, whatever the reason for it. It arms a downdate by lowering ``ld_ready`` and
+holding swaps for a few clocks, so that beats and swaps already under way settle, and then starts it. The
+chain joins the exclusion mask and ``fault_valid`` pulses when its downdate starts. ``fault_done`` pulses when
+the last corrected word of group 71 has been written in all four partitions.
+
+A chain in the exclusion mask raises no new downdate. Only a write to the ring register ``CONTROL`` clears the
+mask.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+These rules decide every case where a load, a downdate and a swap can meet.
+
+1. After a core reset no downdate starts until a set has been committed. Chains flagged before that wait in
+   the queue without lowering ``ld_ready`` or aborting anything, and run on the first committed set before
+   its swap.
+2. A downdate fixes its read copy when it starts. It reads the idle copy if a swap is pending and the active
+   copy otherwise, and it always writes the idle copy. In the first case it works in place, which is safe
+   because each word depends only on itself, a and b.
+3. A fault flagged while a session has sent no Gram beat aborts the session. Its words are dropped, the abort
+   is reported, and the downdate runs at once from the active copy into the idle copy, which it rewrites
+   entirely. The Gram SRAMs still hold the active set's matrices, because no Gram beat was written. Whether
+   the session has sent a Gram beat is decided when the downdate is about to start, so a Gram beat accepted
+   while the downdate is being armed makes the fault wait as in the next rule.
+4. A fault flagged during the Gram beats waits for ``ld_last`` (at most 144 beats) and then runs on the
+   committed set.
+5. After an abort the spine accepts and drops every beat through that session's ``ld_last`` without
+   committing. The host finishes the aborted session before it sends it again. A fault during the dropped
+   beats starts at once.
+6. At every commit, each chain in the exclusion mask is queued again and removed from the committed set
+   before its swap (reported as a re-removal). A set computed before the fault, sent again after an abort,
+   would otherwise put the failed chain back for good. If the host already removed the chain, its word is zero,
+   and then a = 0, alpha = 1 and b = 0 leave the set exactly as it was.
+7. A pending swap is held while a downdate runs or another is queued, so exactly one swap follows the last
+   ``fault_done``, at the first sample of a symbol.
+8. A swap is armed only when every load write and Gram write accepted before it has reached its SRAM.
+9. For 80 clocks after a swap, ``ld_ready`` stays low and no downdate starts.
+
+For example, a session commits during symbol s, and chain 5 is flagged at its ``tlast``.
+The swap is pending, so the downdate reads the committed set from the idle copy and corrects it in place. The
+swap waits until ``fault_done``, and the first symbol after it runs on the committed set without chain 5.
+
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``ring_rst_n`` the register ring. Each is asserted asynchronously
+and released through a two-stage reset synchronizer. Below that, every flip-flop takes a synchronous reset
+from a short pipeline (two stages in the spine, one more at the partition pins), so all but the synchronizer
+flops can be scan flops. ASAP7 has no scan flop with an asynchronous reset.
+
+A core reset alone clears the datapath, the lane FIFOs and join, the detectors, the fault queue and
+exclusion mask, the session state, the swap and copy-select state, and the core half of the ring crossing. It
+leaves the SRAM contents undefined for use, so weights and Gram matrices must be loaded again. Once released,
+each lane drops samples through its first ``tlast`` and the join starts at the next symbol, so combining
+resumes aligned. The ring keeps working, reads core values as their reset values, and sends its thresholds
+to the core again when the core comes back.
+
+A ring reset alone clears the ring node, its registers and its half of the crossing, and combining goes on.
+The core keeps its thresholds during the reset. When the ring is back, it sends its thresholds to the core
+again, and these are the reset values, which flag nothing until the host writes them.
+
+Each side learns of the other's reset through a synchronizer, so no transfer between the clocks waits
+forever. While a domain is in reset, including its reset pipeline, its ports accept nothing:
+``rxN_tready``, ``ld_ready``, ``out_tvalid`` and ``fault_valid`` are low for the core, and the ring input is
+ignored with ``ring_out_valid`` low for the ring.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset must last long enough that its own pipeline passes, that every register it clears sees it, and that
+the other clock domain sees it through its synchronizer. The slower clock sets the last part. A level in one
+domain is always caught by a two-stage synchronizer in the other when it lasts three periods of the other
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - What the reset must clear
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - Synchronizer and reset pipeline
+     - 2 + 2 + 1 clocks
+     - 2 + 2 ring clocks
+   * - Lane FIFOs, join and output FIFO, or the ring node
+     - 1 clock
+     - 1 ring clock
+   * - The other side's half of the crossing
+     - 3 ring clocks, 30 ns
+     - 3 clocks, 2.7 ns
+   * - Sum
+     - 6 x 0.904 + 30 = 35.4 ns
+     - 5 x 10 + 2.7 = 52.7 ns
+
+We set the minimum for both to 100 ns, which is 110 ``clk`` periods and 10 ``ring_clk`` periods, almost twice
+the longer sum. The same length for both lets the testbench apply them together.
+
+
+Test modes and scan
+-------------------
+
+The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are held at 0. In ``shift``, both are held
+at 1, and ``clk`` and ``ring_clk`` both run at 10 ns. Scan flops and chains are inserted after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Where
+     - Chains
+     - Clock
+   * - Each partition
+     - 4
+     - ``clk``
+   * - Spine core logic
+     - 4
+     - ``clk``
+   * - Ring node and registers
+     - 1
+     - ``ring_clk``
+   * - Top, in all
+     - 4 x 4 + 4 + 1 = 21
+     -
+
+A chain never mixes clocks, so no lockup latches are needed. Synchronizer and reset-synchronizer flops stay
+out of the chains, and no chain ends on a synchronizer's first stage. Clock gates are ICGx1 cells behind a
+wrapper, with their test enable on ``scan_en``.
+
+
+Size
+----
+
+The cell counts of each level and the choice of ``NUM_CMAC`` are set at the first synthesis and entered in
+the table below then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - Cells in a partition
+     - 28,000
+     - set at the first synthesis
+   * - Cells at the top, partitions aside
+     - 17,000
+     - set at the first synthesis
+   * - Cells in all, with 22 SRAMs
+     - 129,000
+     - set at the first synthesis
+   * - ``NUM_CMAC``
+     - 4
+     - set at the first synthesis
+
+Each partition holds five fakeram_256x128 macros of 16.72 x 84 um, 7,022 um2 in all. The spine holds two
+fakeram_256x64 macros of 16.72 x 42 um, 1,404 um2 together. A partition outline is its cell area at 56%
+utilization plus its SRAMs and their channels, and the die is the sum of the four partitions, the spine and
+the channels. Both follow from the first synthesis.
+
+
+Floorplan
+---------
+
+The die is a rectangle with the spine as a vertical strip at its center and two partitions on each side. The
+right pair is the left pair mirrored about the vertical axis (MY), so one partition abstract serves all four
+and must time in both orientations. The upper partitions feed their partial sums to the ones below.
+Channels between partitions, and between partitions and the spine, are plain and at most 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spine edge
+     - Pins
+   * - South
+     - sample lanes, load stream, ``clk``, ``rst_n``
+   * - North
+     - output stream, fault report
+   * - West
+     - register ring, scan ports
+
+Along the spine from south to north, the detectors, lane FIFOs, load router and final adder sit at the south
+end, next to their pins. The Gram SRAMs, the downdate front end and the ``dd_`` broadcast registers sit at
+mid-height, so the broadcast reaches all four partitions over about half the die height. The output FIFO and
+the fault report sit at the north end.
+
+In a partition (the left copy, with the spine to the east) the five weight SRAMs stand in one row along the
+edge away from the spine, in R0 or MY orientation, never rotated. They are paired pin edge to pin edge across
+shared channels, so that their M4 power pins cross vertical M5 straps. The read select, the read register and
+the CMAC array lie between the row and the spine-side logic, and the downdate, load and readback logic lie
+along the spine edge.
+
+All partition signals except the partial sums face the spine. The counts below set the partition's minimum
+height and the spine's minimum width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 30
+
+   * - Edge
+     - Layer
+     - Pins
+     - Length at 0.192 um (four tracks)
+   * - Partition, spine side
+     - M4
+     - 594 (``smp_``, ``ld_``, ``dd_``, ``rb_``, reset, scan)
+     - 114 um
+   * - Partition, north (``ps_in_``)
+     - M5
+     - 192
+     - 37 um
+   * - Partition, south (``ps_out_``)
+     - M5
+     - 193
+     - 37 um
+   * - Spine, south
+     - M5
+     - 254
+     - 49 um
+   * - Spine, north
+     - M5
+     - 140
+     - 27 um
+
+``ps_in_`` and ``ps_out_`` pins stand at the same x near the spine-side corner, so the upper partition's
+``ps_out_`` pins sit straight above the lower one's ``ps_in_`` pins and the hop crosses only the channel. The
+partition's ``clk`` pin is an M5 pin at its center, under the H-tree tap. About 2,760 bits cross the spine
+edges in all (4 x 594 and the two lower ``ps_out_`` buses of 193).
+
+Partitions route on M1 to M5. The top routes signals up to M7, runs the H-tree on M6 and M7, and carries power
+on M8 and M9.
+
+
+Clocking
+--------
+
+Tree
+~~~~
+
+``clk`` enters at the south edge and runs up the spine on M7 to the die center. There an H, made of an M7 bar
+along the spine and M6 spurs over the partitions, ends at the four partition centers. Its buffers stand only in
+the spine and in the channels, and its wires have double width and spacing. The four taps arrive within 20 ps
+of each other at SS. Each partition builds its own tree from its center pin. The spine's registers and the Gram
+SRAMs hang on a local tree off the trunk, delayed to the partitions' register arrival. SRAM clock pins join the
+register tree, not a separate macro tree.
+
+Flop skew across both levels must stay within 100 ps and insertion delay within 595 ps. We plan about 280 ps
+from the ``clk`` pin to the taps and 280 ps inside a partition, which leaves 35 ps. The skew adds up as in the
+table below, where each entry is the spread around its own target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Contribution
+     - Spread
+   * - Four taps
+     - 20 ps
+   * - Inside a partition
+     - 30 ps
+   * - Spine local tree
+     - 30 ps
+   * - Spine boundary offsets (next section)
+     - +30 ps and -30 ps
+   * - Earliest spine capture to latest spine launch, with partitions between
+     - 30 + 15 + 30 + 15 = 90 ps
+
+Useful skew at the spine edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 2,760 bits cross the spine edges, and their launch and capture registers hang on tree branches that part
+near the root, with about 470 ps of tree on each side at SS. With 5% OCV and 10 ps of hold uncertainty the worst
+pair missed hold by about 10 ps at FF. One or two hold buffers on each bit would take 9 to 28% of the spine's
+cell area, most of its share of the 10% hold-buffer limit.
+
+We clock the spine's boundary registers apart instead. Those that launch toward the partitions are clocked
+about 30 ps after the partition registers, and those that capture from the partitions about 30 ps before. Each
+crossing gains 30 ps of hold and loses 30 ps of setup, and these paths have several hundred picoseconds of setup
+slack. The offsets are added on the registers' leaf nets after the tree is built, and stay within the 100 ps skew.
+Flat timing at FF across both levels and the hold-buffer count check them from the first routed run.
+
+
+Power
+-----
+
+Partitions carry their grid on M1 and M2 rails and M5 straps, with their supply pins on M5. The M5 straps also
+cross the SRAMs' M4 power pins. The top carries its main grid on M8 and M9 and joins it down to the partition
+straps and the spine rails by via stacks. The grid is fed at the chip's bumps, 16 um pads at a 50 um pitch for
+each rail, which are given to sign-off as feed points.
+
+The static drop may reach 3% per rail. Since the drops of the two levels add, we give 1% to a partition and 2%
+to the top, which is 6.3 mV and 12.6 mV at 0.63 V. SRAM power is taken as 3.0 mW per 256x128 and 1.8 mW per
+256x64, so 20 x 3.0 + 2 x 1.8 = 63.6 mW on the die and 15 mW in each partition. Logic power comes from the
+workload run's activity.
+
+
+Timing
+------
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Corners
+     - SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - Uncertainty
+     - 27 ps setup, 10 ps hold
+   * - Starting utilization
+     - 56%
+   * - SLVT cells
+     - at most 28%
+   * - Hold buffers
+     - under 10% of cell area
+   * - Partial-sum hop
+     - one clock, register to register
+   * - Correction written
+     - within 24,000 clocks of a fault flag at full load, swapped at the next symbol
+
+Port budgets
+~~~~~~~~~~~~
+
+A port's input or output delay counts from the mean clock arrival at the registers behind the port, which is how
+sign-off measures it. The clock's insertion delay therefore does not eat into an output budget, and an input's
+hold needs only the skew between our port registers and the neighbouring block's. The chip's clock tree must give
+the neighbouring blocks the same mean arrival at their port registers as ours, which is a rule for chip
+integration.
+
+The time left inside the block is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Input
+     - Output
+     - Left inside
+   * - ``rxN_tdata``, ``rxN_tvalid``, ``rxN_tlast``
+     - 360 ps
+     -
+     - 904.2 - 360 - 27 = 517 ps
+   * - ``ld_data``, ``ld_addr``, ``ld_last``, ``ld_valid``
+     - 495 ps
+     -
+     - 904.2 - 495 - 27 = 382 ps
+   * - ``out_tready``
+     - 405 ps
+     -
+     - 904.2 - 405 - 27 = 472 ps to the output register's enable and the FIFO pop
+   * - ``rxN_tready``, ``ld_ready``, ``out_``, ``fault_``
+     -
+     - 405 ps
+     - 904.2 - 405 - 27 = 472 ps from the clock at the register
+   * - ``ring_`` (``ring_clk``, 10 ns)
+     - 5 ns
+     - 5 ns
+     - 10,000 - 5,000 - 27 = 4,973 ps
+   * - ``scan_`` in ``shift`` (10 ns)
+     - 5 ns
+     - 5 ns
+     - 4,973 ps
+
+Minimum delays are zero, drivers are BUFx2_ASAP7_75t_R and loads 5 fF. Every output of both levels is driven by a
+register, and every input goes into a register through at most an enable or a select, so no path runs from an
+input port to an output port.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at the pin, and every spine-to-partition signal leaves a spine register near
+the partition edge. A path across the partition boundary therefore has one period less the uncertainty, 877 ps,
+and we split it evenly. Each partition port gets 440 ps of input or output delay, which leaves 904.2 - 440 - 27 =
+437 ps inside. The outside share holds the spine register's clock-to-output time, its 30 ps offset, and the wire
+across a channel of at most 12 um. The hop from an upper ``ps_out_`` to a lower ``ps_in_`` uses the same split.
+
+Inside paths
+~~~~~~~~~~~~
+
+Two paths inside the block set its timing. The weight read has 904.2 - 27 - 240 = 637 ps after the SRAM's derated
+clock-to-output time for the five-way select, its wire and the register's setup. The ``dd_`` broadcast (256 bits of
+vector and its control) runs from the front end at mid-height to one edge register near each partition, so it
+crosses at most half the die height in one clock before the partition's pin register takes it.
