@@ -253,7 +253,7 @@ Detectors
 ---------
 
 The spine taps every popped sample into the detector of its chain. Over one symbol a detector sums the power
-I^2 + Q^2 in 36 bits and counts clipped samples, those with either component at -2048 or 2047, in 12
+I^2 + Q^2 in 36 saturating bits and counts clipped samples, those with either component at -2048 or 2047, in 12
 saturating bits. At the popped ``tlast`` it flags the chain dead when (power >> 4) < ``THR_POWER`` and
 saturated when the clip count exceeds ``THR_CLIP``. A chain that is both is reported dead. The thresholds
 come from the register ring. Their reset values (0 and 0xFFF) can never flag.
