@@ -67,6 +67,7 @@ module ulc_ctrl
 
   // ring reset
   logic ring_rst_n_sync;
+  logic [1:0] ring_reset_pipe;
   logic ring_rst;
   logic ring_rst_in_core;
   logic core_rst_in_ring;
@@ -136,10 +137,11 @@ module ulc_ctrl
     .rst_n_sync (ring_rst_n_sync)
   );
 
-  // the ring domain is small, so one pipeline stage carries its reset
   always_ff @(posedge ring_clk) begin
-    ring_rst <= ~ring_rst_n_sync;
+    ring_reset_pipe <= {ring_reset_pipe[0], ~ring_rst_n_sync};
   end
+
+  assign ring_rst = ring_reset_pipe[1];
 
   ulc_sync u_ring_rst_in_core (
     .clk(clk),
@@ -262,21 +264,27 @@ module ulc_ctrl
   end
 
   ulc_gram u_gram_low (
-    .clk  (clk),
-    .ce   (gram_enable),
-    .we   (gram_write),
-    .addr (gram_row),
-    .wdata(gram_wdata[63:0]),
-    .rdata(gram_rdata[63:0])
+    .clk    (clk),
+    .rst    (core_rst),
+    .scan_en(scan_en),
+    .ce     (gram_enable),
+    .we     (gram_write),
+    .addr   (gram_row),
+    .wdata  (gram_wdata[63:0]),
+    .rdata  (gram_rdata[63:0]),
+    .rvalid ()
   );
 
   ulc_gram u_gram_high (
-    .clk  (clk),
-    .ce   (gram_enable),
-    .we   (gram_write),
-    .addr (gram_row),
-    .wdata(gram_wdata[127:64]),
-    .rdata(gram_rdata[127:64])
+    .clk    (clk),
+    .rst    (core_rst),
+    .scan_en(scan_en),
+    .ce     (gram_enable),
+    .we     (gram_write),
+    .addr   (gram_row),
+    .wdata  (gram_wdata[127:64]),
+    .rdata  (gram_rdata[127:64]),
+    .rvalid ()
   );
 
   // thresholds and control pulses into the core
