@@ -109,7 +109,7 @@ uses is the one selected at its first sample and travels with the block.
      - 34,944 clocks
      - 89% of 39,456
 
-Both counts leave the partition ahead of a full carrier. At N = 3 the join runs slower than a realistic
+Both counts keep up with a full carrier. At N = 3 the join runs slower than a realistic
 lane (one subcarrier in 9 clocks), so the lanes are held back during the symbol and catch up in the 4,512
 clocks of the cyclic prefix and guard bins.
 
@@ -163,12 +163,12 @@ the N-bit signed range. The model, the RTL and the testbench follow these format
    * - Combining accumulator
      - 32 bits at 2^-26
      - re += vr xr - vi xi, im += vr xi + vi xr, exact over eight chains
-   * - Partial sum p
+   * - Partial sum
      - Q6.18
-     - p = sat(round(acc, 8), 24), then ``ps_out`` = sat(p + ``ps_in``, 24)
+     - sat(round(acc, 8), 24), then ``ps_out`` = sat(that + ``ps_in``, 24)
    * - Output
      - Q5.11
-     - sat(round(s_sw + s_se, 7), 16), the sum taken exactly in 25 bits
+     - sat(round(sw + se, 7), 16) of the two lower partial sums, added exactly in 25 bits
    * - Gram entry
      - Q7.9
      - Gs = conj(G), 16 bits
@@ -328,7 +328,7 @@ four have raised ``dd_done``.
 
 The requirement is 24,000 clocks, which leaves 2,388. The start allowance holds the longest of the waits
 that can come first: the 144 Gram beats of a session that is sending them, or the 80-clock swap guard.
-Both never occur together, because ``ld_ready`` is low during the guard.
+The two never occur together, because ``ld_ready`` is low during the guard.
 
 Two chains flagged at one ``tlast`` are handled one after the other, so the second ``fault_done`` comes within
 2 x 21,612 = 43,224 clocks. With one multiplier per partition the 36,864 clocks of work cannot be shortened,
@@ -615,7 +615,7 @@ near the root, with about 470 ps of tree on each side at SS. With 5% OCV and 10 
 pair missed hold by about 10 ps at FF. One or two hold buffers on each bit would take 9 to 28% of the spine's
 cell area, most of its share of the 10% hold-buffer limit.
 
-We clock the spine's boundary registers apart instead. Those that launch toward the partitions are clocked
+We clock the spine's boundary registers apart instead (Shishi-ULC design review, row R11). Those that launch toward the partitions are clocked
 about 30 ps after the partition registers, and those that capture from the partitions about 30 ps before. Each
 crossing gains 30 ps of hold and loses 30 ps of setup, and these paths have several hundred picoseconds of setup
 slack. The offsets are added on the registers' leaf nets after the tree is built, and stay within the 100 ps skew.
