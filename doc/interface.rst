@@ -1,10 +1,11 @@
 Shishi-ULC interface
 ====================
 
-This document gives what Shishi-ULC shows at its ports and registers, fully enough to verify the block from
-it. The core ports are synchronous to ``clk`` (1,105.92 MHz) and sampled on its rising edge. The register ring
-runs on ``ring_clk`` (100 MHz), asynchronous to ``clk``. How the design works, and where its figures come from,
-is in the specification.
+Shishi-ULC takes four lanes of samples, a load stream of weights and Gram matrices from the host, and register
+accesses on a daisy-chained ring. It gives a stream of combined subcarriers and a fault report. The core ports are
+synchronous to ``clk`` (1,105.92 MHz) and sampled on its rising edge. The register ring runs on ``ring_clk``
+(100 MHz), asynchronous to ``clk``. The rules below are what a testbench checks, and the specification derives
+the figures behind them.
 
 A transfer on a valid/ready port takes place at a rising edge where both valid and ready are high. A source
 that has raised valid holds it and its data until the transfer. The block drives every output from a register,
@@ -294,7 +295,7 @@ Ready
 - during a core reset and its reset pipeline,
 - from a commit until 80 clocks after its swap,
 - from a ``fault_done`` until 80 clocks after its swap,
-- while a downdate runs, and for at least one clock before one starts, while it is armed,
+- while a downdate is being armed, for at least one clock, and while it runs,
 - for a few clocks when the beat buffer or a partition's write queue is full.
 
 While a session sends its Gram beats, a queued downdate does not lower ``ld_ready``, and the beats go on to
@@ -318,9 +319,15 @@ component is Q5.11, which has the LSB of a sample.
    * - ``[32l+31:32l+16]``
      - layer l, imaginary part (Q)
 
-Output l of subcarrier k is sat(round(s, 7), 16) per component, where s is the sum over the 32 chains of v(n,l) x(n)
-formed in partial sums as the specification gives in section Fixed-point formats. The bench compares each word
-bit for bit with the reference model.
+Each word is formed in partial sums, per layer l and per component:
+
+1. each partition P sums v(n,l) x(n) over its eight chains exactly, at 2^-26 (weights Q1.15, samples Q1.11),
+2. p_P = sat(round(sum, 8), 24), where round(v, s) = (v + 2^(s-1)) >> s with an arithmetic shift,
+3. the lower partitions add the upper ones, sw = sat(p_sw + p_nw, 24) and se = sat(p_se + p_ne, 24),
+4. the output is sat(round(sw + se, 7), 16).
+
+The testbench compares each word bit for bit with the reference model. Weights corrected by a downdate follow the
+specification, section The downdate, bit for bit.
 
 ``out_tvalid`` stays high with its word and ``out_tlast`` unchanged until the transfer. ``out_tready`` may change in any
 clock. With ``out_tready`` held high, the last word of a block of ``NUM_CMAC`` subcarriers is presented at most 160
@@ -333,7 +340,7 @@ Throughput
 ~~~~~~~~~~
 
 At ``NUM_CMAC`` = 4 the block takes one subcarrier every 8 clocks, and at 3 every 32 / 3 = 10.67 clocks, averaged over a
-symbol with the lanes and ``out_tready`` never holding it back. The workload run measures this figure.
+symbol with the lanes and ``out_tready`` never holding it back. The testbench's workload run measures it.
 
 
 Fault report
@@ -367,7 +374,8 @@ Downdates run one at a time, so reports of kinds 0, 1 and 3 and ``fault_done`` p
 Bounds
 ~~~~~~
 
-A chain flagged at the end of a symbol, with no downdate running or queued, gets its ``fault_done`` within 21,612 clocks
+A chain flagged at the end of a symbol, after a first commit and with no downdate running or queued, gets its
+``fault_done`` within 21,612 clocks
 of the clock in which that symbol's ``tlast`` is accepted on the last of the four lanes, with combining at full load.
 The requirement is 24,000 clocks. The bound holds when the fault waits for a session's Gram beats sent back to back,
 and when it falls within the swap guard.
@@ -388,7 +396,8 @@ Once it is armed and no longer held:
 - the first symbol whose first sample is accepted on every lane at least 32 clocks after that point uses the new set,
 - a symbol between these two may use either, and the bench accepts both.
 
-The point is the clock of the ``ld_last`` transfer, or of the last ``fault_done``. ``ld_ready`` stays low until at least
+The point is the clock of the ``ld_last`` transfer or, when downdates run between the commit and the swap, the clock
+of the last ``fault_done``. ``ld_ready`` stays low until at least
 80 clocks after the first sample of the first symbol on the new set has been accepted on every lane.
 
 
@@ -490,7 +499,7 @@ and its response carries the current value.
      - 0x00
      - ``{1'b0, kind[1:0], chain[4:0]}`` of the last fault report
 
-A detector flags a chain dead when (power >> 4) < ``THR_POWER``, with power the sum of I^2 + Q^2 over the symbol, and
+A detector flags a chain dead when (power >> 4) < ``THR_POWER``, with power the sum of I^2 + Q^2 over the symbol (36 bits, saturating), and
 saturated when its count of samples with I or Q at -2048 or 2047 exceeds ``THR_CLIP``. The reset values flag nothing.
 
 The thresholds, ``EXCL_MASK``, ``STATUS``, ``FAULT_COUNT`` and ``LAST_FAULT`` cross between the clocks. A threshold
