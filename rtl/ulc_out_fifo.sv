@@ -1,0 +1,119 @@
+// Output FIFO and AXI4-Stream output register
+// out_tready drives the output register's load enable and the FIFO pop without a register, because a ready
+// taken through a register would repeat or drop a beat. The join reserves a slot for every subcarrier it
+// pops, so the FIFO never overflows and writes need no full check. The tlast marks come from the join in
+// subcarrier order and wait in a small flag FIFO for their words.
+module ulc_out_fifo
+  import ulc_pkg::*;
+#(
+  parameter int DEPTH = 16,
+  parameter int FLAG_DEPTH = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic word_valid,
+  input  logic [WORD_BITS-1:0] word_data,
+  input  logic flag_push,
+  input  logic flag_last,
+
+  output logic [WORD_BITS-1:0] out_tdata,
+  output logic out_tvalid,
+  output logic out_tlast,
+  input  logic out_tready,
+  output logic word_left
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int FLAG_POINTER_BITS = $clog2(FLAG_DEPTH);
+
+  logic [FLAG_DEPTH-1:0] flag;
+  logic [FLAG_POINTER_BITS-1:0] flag_write_pointer;
+  logic [FLAG_POINTER_BITS-1:0] flag_read_pointer;
+
+  logic [DEPTH-1:0][WORD_BITS:0] entry;
+  logic [DEPTH-1:0] entry_clk;
+  logic [POINTER_BITS:0] write_pointer;
+  logic [POINTER_BITS:0] read_pointer;
+  logic not_empty;
+  logic load;
+  logic output_clk;
+
+  // tlast flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_write_pointer <= '0;
+      flag_read_pointer <= '0;
+    end else begin
+      if (flag_push) begin
+        flag_write_pointer <= flag_write_pointer + FLAG_POINTER_BITS'(1);
+      end
+      if (word_valid) begin
+        flag_read_pointer <= flag_read_pointer + FLAG_POINTER_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flag_push) begin
+      flag[flag_write_pointer] <= flag_last;
+    end
+  end
+
+  // word storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    ulc_clock_gate u_gate (
+      .clk    (clk),
+      .enable (word_valid & (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i))),
+      .scan_en(scan_en),
+      .gclk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry[i] <= {flag[flag_read_pointer], word_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+    end else if (word_valid) begin
+      write_pointer <= write_pointer + (POINTER_BITS+1)'(1);
+    end
+  end
+
+  // output register
+  assign not_empty = (write_pointer != read_pointer);
+  assign load = ~out_tvalid | out_tready;
+
+  ulc_clock_gate u_output_gate (
+    .clk    (clk),
+    .enable (load & not_empty),
+    .scan_en(scan_en),
+    .gclk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_tdata <= entry[read_pointer[POINTER_BITS-1:0]][WORD_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      out_tvalid <= 1'b0;
+      out_tlast <= 1'b0;
+      word_left <= 1'b0;
+    end else begin
+      if (load & not_empty) begin
+        read_pointer <= read_pointer + (POINTER_BITS+1)'(1);
+        out_tlast <= entry[read_pointer[POINTER_BITS-1:0]][WORD_BITS];
+      end
+      if (load) begin
+        out_tvalid <= not_empty;
+      end
+      word_left <= out_tvalid & out_tready;
+    end
+  end
+
+endmodule
