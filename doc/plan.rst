@@ -495,9 +495,9 @@ the table below then.
      - set at the first synthesis
 
 Each partition holds five fakeram_256x128 macros of 16.72 x 84 um, 7,022 um2 in all. The spine holds two
-fakeram_256x64 macros of 16.72 x 42 um, 1,404 um2 together. A partition outline is its cell area at 56%
-utilization plus its SRAMs and their channels, and the die is the sum of the four partitions, the spine and
-the channels. Both follow from the first synthesis.
+fakeram_256x64 macros of 16.72 x 42 um, 1,404 um2 together. A partition's core area is its cell area and
+SRAM area divided by the starting utilization of 56%, within the limits of section Partition, and the die
+follows from the partitions and the spine (section Floorplan). Both follow from the first synthesis.
 
 
 Floorplan
@@ -505,69 +505,85 @@ Floorplan
 
 The die is a rectangle with the spine as a vertical strip at its center and two partitions on each side. The
 right pair is the left pair mirrored about the vertical axis (MY), so one partition abstract serves all four
-and must time in both orientations. The upper partitions feed their partial sums to the ones below.
-Channels between partitions, and between partitions and the spine, are plain and at most 12 um wide.
+and must time in both orientations. The upper partitions stand straight above the lower ones and feed their
+partial sums down. Channels between partitions, and between partitions and the spine, are plain and 5.4 um
+wide (20 rows), enough for the H-tree's tap buffers at double spacing and a column of repeaters, against a
+limit of 12 um. The channel between upper and lower partitions is rounded up to a multiple of 2.16 um, the
+common multiple of the row height and the M4 track pitch, so that the upper copies' M4 pins stay on tracks.
+
+The spine runs the die's full height. Its width holds its cells at the starting utilization and at least one
+Gram SRAM with its keep-out. The die height is twice the partition height plus the channel, and the die width
+is twice the partition width, the spine and two channels.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Spine edge
+   * - Die edge
      - Pins
-   * - South
-     - sample lanes, load stream, ``clk``, ``rst_n``
-   * - North
-     - output stream, fault report
-   * - West
-     - register ring, scan ports
+   * - South, across the spine and its channels
+     - sample lanes, load stream, ``rst_n``, and ``clk`` on M7 at the middle of the spine
+   * - North, across the spine and its channels
+     - output stream, fault report, scan ports
+   * - West, in the channel between nw and sw
+     - register ring
 
 Along the spine from south to north, the detectors, lane FIFOs, load router and final adder sit at the south
 end, next to their pins. The Gram SRAMs, the downdate front end and the ``dd_`` broadcast registers sit at
-mid-height, so the broadcast reaches all four partitions over about half the die height. The output FIFO and
-the fault report sit at the north end.
+mid-height, so the broadcast reaches all four partitions over about half the die height. The Gram SRAMs stand
+against the spine's east edge with their pins toward its logic. The output FIFO and the fault report sit at
+the north end.
+
+Partition
+~~~~~~~~~
 
 In a partition (the left copy, with the spine to the east) the five weight SRAMs stand in one row along the
-edge away from the spine, in R0 or MY orientation, never rotated. They are paired pin edge to pin edge across
-shared channels, so that their M4 power pins cross vertical M5 straps. The read select, the read register and
-the CMAC array lie between the row and the spine-side logic, and the downdate, load and readback logic lie
-along the spine edge.
+north edge, starting at the west corner, away from the spine. From the west their orientations alternate MY,
+R0, MY, R0, MY, never rotated. Each pair faces pin edge to pin edge across a shared channel of 8.64 um of rows
+(for the read registers and the hold buffers of both SRAMs' inputs) and two 1.08 um halos, and the fifth SRAM
+faces the logic. The row is 5 x 16.72 + 2 x 10.8 + 2 x 2.16 = 109.5 um wide, and the partition is at least one
+channel wider. The M4 power pins of the SRAMs cross vertical M5 straps. The read select, the read register and
+the CMAC array lie below the row, and the downdate, load and readback logic along the spine edge.
 
-All partition signals except the partial sums face the spine. The counts below set the partition's minimum
-height and the spine's minimum width.
+The partition's ``clk`` pin is an M5 pin at its center, under the H-tree tap, and must fall among rows below the
+SRAM row. The partition is therefore at least 2 x (84 + 1.08 + 5.4) = 181 um tall. Its area otherwise follows
+from its cells and SRAMs at 56% utilization, as close to square as these limits allow.
+
+All partition signals except the partial sums face the spine. Pins stand at least two tracks (0.096 um) apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 22 30
+   :widths: 30 12 34 24
 
    * - Edge
      - Layer
      - Pins
-     - Length at 0.192 um (four tracks)
+     - Length at 0.096 um
    * - Partition, spine side
      - M4
-     - 594 (``smp_``, ``ld_``, ``dd_``, ``rb_``, reset, scan)
-     - 114 um
-   * - Partition, north (``ps_in_``)
+     - 594 (scan, reset, ``smp_``, ``dd_``, ``rb_``, ``ld_``, south to north)
+     - 57 um, spread over the edge
+   * - Partition, north
      - M5
-     - 192
-     - 37 um
-   * - Partition, south (``ps_out_``)
+     - 192 (``ps_in_``)
+     - 18.4 um
+   * - Partition, south
      - M5
-     - 193
-     - 37 um
-   * - Spine, south
+     - 193 (``ps_out_``)
+     - 18.5 um
+   * - Die, south
      - M5
-     - 254
-     - 49 um
-   * - Spine, north
+     - 253 and ``clk``
+     - 24.3 um
+   * - Die, north
      - M5
-     - 140
-     - 27 um
+     - 184
+     - 17.7 um
 
 ``ps_in_`` and ``ps_out_`` pins stand at the same x near the spine-side corner, so the upper partition's
-``ps_out_`` pins sit straight above the lower one's ``ps_in_`` pins and the hop crosses only the channel. The
-partition's ``clk`` pin is an M5 pin at its center, under the H-tree tap. About 2,760 bits cross the spine
-edges in all (4 x 594 and the two lower ``ps_out_`` buses of 193).
+``ps_out_`` pins sit straight above the lower one's ``ps_in_`` pins and the hop is one straight wire across the
+channel. The load and readback pins end nearest the SRAM row that they write and read. About 2,760 bits cross
+the spine edges in all (4 x 594 and the two lower ``ps_out_`` buses of 193).
 
 Partitions route on M1 to M5. The top routes signals up to M7, runs the H-tree on M6 and M7, and carries power
 on M8 and M9.
@@ -714,11 +730,16 @@ input port to an output port.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every partition port is registered at the pin, and every spine-to-partition signal leaves a spine register near
-the partition edge. A path across the partition boundary therefore has one period less the uncertainty, 877 ps,
-and we split it evenly. Each partition port gets 440 ps of input or output delay, which leaves 904.2 - 440 - 27 =
-437 ps inside. The outside share holds the spine register's clock-to-output time, its 30 ps offset, and the wire
-across a channel of at most 12 um. The hop from an upper ``ps_out_`` to a lower ``ps_in_`` uses the same split.
+Every partition port is registered at the pin, and every signal between spine and partition leaves or enters a
+spine register near the partition edge. The partition's side of such a path needs only a clock-to-output time and the
+pin wire, or the pin wire and setup, about 150 ps. We give the partition 40% of the period and the spine 60%, so
+the partition's spine-facing ports carry 0.6 x 904.2 = 542.5 ps of input or output delay, which leaves
+904.2 - 542.5 - 27 = 335 ps inside. The spine's share holds its register, its 30 ps offset, the channel of at
+most 12 um and its buffers.
+
+The hop from an upper ``ps_out_`` register to a lower ``ps_in_`` register has a partition on both sides, so each
+side gets half the period. ``ps_out_`` and ``ps_in_`` carry 452.1 ps of output or input delay, which leaves
+904.2 - 452.1 - 27 = 425 ps inside, and the two halves add up to one clock.
 
 Inside paths
 ~~~~~~~~~~~~
