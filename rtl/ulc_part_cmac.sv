@@ -1,0 +1,95 @@
+// Complex multiply-accumulator for one subcarrier of a block
+// The four layer accumulators form a ring that advances every accumulate clock,
+// so layer l is always added to the sum it left four clocks earlier. After the
+// last chain the ring holds layer 3 at position 0 down to layer 0 at position 3.
+module ulc_part_cmac
+  import ulc_pkg::*;
+#(
+  localparam int ACC_BITS = 32
+) (
+  input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic                          sample_load,
+  input  logic [2*SAMPLE_BITS-1:0]      sample,
+  input  logic [2*WEIGHT_BITS-1:0]      weight,
+  input  logic                          multiply_enable,
+  input  logic                          accumulate_enable,
+  input  logic                          accumulate_first,
+  output logic [LAYERS*2*ACC_BITS-1:0]  layer_sums
+);
+
+  localparam int PRODUCT_BITS = SAMPLE_BITS + WEIGHT_BITS;
+
+  logic                           sample_clk;
+  logic                           product_clk;
+  logic                           ring_clk;
+  logic signed [SAMPLE_BITS-1:0]  sample_real;
+  logic signed [SAMPLE_BITS-1:0]  sample_imag;
+  logic signed [WEIGHT_BITS-1:0]  weight_real;
+  logic signed [WEIGHT_BITS-1:0]  weight_imag;
+  logic signed [PRODUCT_BITS-1:0] product_rr;
+  logic signed [PRODUCT_BITS-1:0] product_ii;
+  logic signed [PRODUCT_BITS-1:0] product_ri;
+  logic signed [PRODUCT_BITS-1:0] product_ir;
+  logic signed [ACC_BITS-1:0]     ring_real [LAYERS];
+  logic signed [ACC_BITS-1:0]     ring_imag [LAYERS];
+  logic signed [ACC_BITS-1:0]     base_real;
+  logic signed [ACC_BITS-1:0]     base_imag;
+
+  // sample operand
+  ulc_clock_gate u_sample_gate (
+    .clk    (clk),
+    .enable (sample_load),
+    .scan_en(scan_en),
+    .gclk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_real <= sample[SAMPLE_BITS-1:0];
+    sample_imag <= sample[2*SAMPLE_BITS-1:SAMPLE_BITS];
+  end
+
+  assign weight_real = weight[WEIGHT_BITS-1:0];
+  assign weight_imag = weight[2*WEIGHT_BITS-1:WEIGHT_BITS];
+
+  // products
+  ulc_clock_gate u_product_gate (
+    .clk    (clk),
+    .enable (multiply_enable),
+    .scan_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_rr <= weight_real * sample_real;
+    product_ii <= weight_imag * sample_imag;
+    product_ri <= weight_real * sample_imag;
+    product_ir <= weight_imag * sample_real;
+  end
+
+  // layer ring
+  ulc_clock_gate u_ring_gate (
+    .clk    (clk),
+    .enable (accumulate_enable),
+    .scan_en(scan_en),
+    .gclk   (ring_clk)
+  );
+
+  assign base_real = accumulate_first ? '0 : ring_real[LAYERS-1];
+  assign base_imag = accumulate_first ? '0 : ring_imag[LAYERS-1];
+
+  always_ff @(posedge ring_clk) begin
+    ring_real[0] <= base_real + ACC_BITS'(product_rr) - ACC_BITS'(product_ii);
+    ring_imag[0] <= base_imag + ACC_BITS'(product_ri) + ACC_BITS'(product_ir);
+    for (int position = 1; position < LAYERS; position++) begin
+      ring_real[position] <= ring_real[position-1];
+      ring_imag[position] <= ring_imag[position-1];
+    end
+  end
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    assign layer_sums[layer*2*ACC_BITS +: ACC_BITS] = ring_real[LAYERS-1-layer];
+    assign layer_sums[layer*2*ACC_BITS+ACC_BITS +: ACC_BITS] = ring_imag[LAYERS-1-layer];
+  end
+
+endmodule
