@@ -121,14 +121,26 @@ module ulc_downdate
   logic [3:0] s1_index;
 
   logic s2_valid;
-  logic signed [31:0] s2_product0;
-  logic signed [31:0] s2_product1;
+  logic signed [24:0] s2_low0;
+  logic signed [23:0] s2_high0;
+  logic signed [24:0] s2_low1;
+  logic signed [23:0] s2_high1;
   logic s2_negate0;
   logic s2_negate1;
   logic s2_first;
   logic s2_last;
   logic [1:0] s2_dest;
   logic [3:0] s2_index;
+
+  logic sp_valid;
+  logic signed [31:0] sp_product0;
+  logic signed [31:0] sp_product1;
+  logic sp_negate0;
+  logic sp_negate1;
+  logic sp_first;
+  logic sp_last;
+  logic [1:0] sp_dest;
+  logic [3:0] sp_index;
 
   logic s3_valid;
   logic signed [32:0] s3_pair;
@@ -143,16 +155,19 @@ module ulc_downdate
   logic [3:0] s4_index;
 
   logic s5_valid;
-  logic signed [36:0] s5_value;
+  logic signed [23:0] s5_rounded;
+  logic signed [15:0] s5_field;
+  logic [27:0] s5_alpha;
   logic [1:0] s5_dest;
   logic [3:0] s5_index;
+  logic signed [36:0] alpha_wide;
 
   logic signed [35:0] accumulator;
   logic signed [35:0] accumulator_next;
   logic signed [32:0] term0;
   logic signed [32:0] term1;
   logic signed [35:0] rounded;
-  logic signed [36:0] gram_difference;
+  logic signed [24:0] gram_difference;
   logic pipeline_busy;
 
   function automatic logic signed [15:0] saturate16(input logic signed [36:0] value);
@@ -201,7 +216,7 @@ module ulc_downdate
 
   assign owner = failed_chain[4:3];
   assign readback_capture = (state == STATE_FETCH_SECOND || state == STATE_WAIT_INPUT) && part_rb_rvalid[owner];
-  assign pipeline_busy = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid;
+  assign pipeline_busy = s1_valid | s2_valid | sp_valid | s3_valid | s4_valid | s5_valid;
 
   // operand select
   always_comb begin
@@ -364,18 +379,22 @@ module ulc_downdate
     s1_index <= dest_index;
   end
 
-  // multipliers
+  // Each multiplier takes two clocks: the partial products of the low and high byte of b, then their sum.
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
+      sp_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      sp_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_product0 <= s1_a0 * s1_b0;
-    s2_product1 <= s1_a1 * s1_b1;
+    s2_low0 <= s1_a0 * $signed({1'b0, s1_b0[7:0]});
+    s2_high0 <= s1_a0 * $signed(s1_b0[15:8]);
+    s2_low1 <= s1_a1 * $signed({1'b0, s1_b1[7:0]});
+    s2_high1 <= s1_a1 * $signed(s1_b1[15:8]);
     s2_negate0 <= s1_negate0;
     s2_negate1 <= s1_negate1;
     s2_first <= s1_first;
@@ -384,17 +403,28 @@ module ulc_downdate
     s2_index <= s1_index;
   end
 
+  always_ff @(posedge clk) begin
+    sp_product0 <= (32'(s2_high0) <<< 8) + 32'(s2_low0);
+    sp_product1 <= (32'(s2_high1) <<< 8) + 32'(s2_low1);
+    sp_negate0 <= s2_negate0;
+    sp_negate1 <= s2_negate1;
+    sp_first <= s2_first;
+    sp_last <= s2_last;
+    sp_dest <= s2_dest;
+    sp_index <= s2_index;
+  end
+
   // product pair
   always_comb begin
-    if (s2_negate0) begin
-      term0 = -33'(s2_product0);
+    if (sp_negate0) begin
+      term0 = -33'(sp_product0);
     end else begin
-      term0 = 33'(s2_product0);
+      term0 = 33'(sp_product0);
     end
-    if (s2_negate1) begin
-      term1 = -33'(s2_product1);
+    if (sp_negate1) begin
+      term1 = -33'(sp_product1);
     end else begin
-      term1 = 33'(s2_product1);
+      term1 = 33'(sp_product1);
     end
   end
 
@@ -402,16 +432,16 @@ module ulc_downdate
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid <= sp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s3_pair <= term0 + term1;
-    s3_first <= s2_first;
-    s3_last <= s2_last;
-    s3_dest <= s2_dest;
-    s3_index <= s2_index;
+    s3_first <= sp_first;
+    s3_last <= sp_last;
+    s3_dest <= sp_dest;
+    s3_index <= sp_index;
   end
 
   // accumulate
@@ -457,47 +487,48 @@ module ulc_downdate
     end
   end
 
+  // alpha = 2^27 - p, clamped by comparing p itself
+  assign alpha_wide = 37'sh8000000 - 37'(s4_sum);
+
   always_ff @(posedge clk) begin
-    if (s4_dest == DEST_P) begin
-      s5_value <= 37'sh8000000 - 37'(s4_sum);
+    s5_rounded <= rounded[23:0];
+    s5_field <= gram_field[s4_index];
+    if (s4_sum < 36'sd0) begin
+      s5_alpha <= 28'h8000000;
+    end else if (s4_sum > 36'sh7FFE000) begin
+      s5_alpha <= 28'h2000;
     end else begin
-      s5_value <= 37'(rounded);
+      s5_alpha <= alpha_wide[27:0];
     end
     s5_dest <= s4_dest;
     s5_index <= s4_index;
   end
 
   // results
-  assign gram_difference = 37'(gram_field[s5_index]) - s5_value;
+  assign gram_difference = 25'(s5_field) - 25'(s5_rounded);
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
       case (s5_dest)
         DEST_A: begin
           if (s5_index[0]) begin
-            a_imag[s5_index[2:1]] <= saturate16(s5_value);
+            a_imag[s5_index[2:1]] <= saturate16(37'(s5_rounded));
           end else begin
-            a_real[s5_index[2:1]] <= saturate16(s5_value);
+            a_real[s5_index[2:1]] <= saturate16(37'(s5_rounded));
           end
         end
         DEST_B: begin
           if (s5_index[0]) begin
-            b_imag[s5_index[2:1]] <= saturate16(s5_value);
+            b_imag[s5_index[2:1]] <= saturate16(37'(s5_rounded));
           end else begin
-            b_real[s5_index[2:1]] <= saturate16(s5_value);
+            b_real[s5_index[2:1]] <= saturate16(37'(s5_rounded));
           end
         end
         DEST_G: begin
-          gram_new[s5_index] <= saturate16(gram_difference);
+          gram_new[s5_index] <= saturate16(37'(gram_difference));
         end
         default: begin
-          if (s5_value < 37'sh2000) begin
-            alpha <= 28'h2000;
-          end else if (s5_value > 37'sh8000000) begin
-            alpha <= 28'h8000000;
-          end else begin
-            alpha <= s5_value[27:0];
-          end
+          alpha <= s5_alpha;
         end
       endcase
     end

@@ -140,12 +140,11 @@ module ulc_load_router
     end
   end
 
+  // the data follows the head of the buffer, and part_ld_valid marks the clocks that count
   always_ff @(posedge clk) begin
-    if (dispatch_weight) begin
-      part_ld_group <= head_addr[9:3];
-      part_ld_chain <= head_addr[2:0];
-      part_ld_data <= head_data;
-    end
+    part_ld_group <= head_addr[9:3];
+    part_ld_chain <= head_addr[2:0];
+    part_ld_data <= head_data;
   end
 
   // gram write
@@ -158,10 +157,8 @@ module ulc_load_router
   end
 
   always_ff @(posedge clk) begin
-    if (dispatch_gram) begin
-      gram_row <= head_addr[7:0];
-      gram_data <= head_data;
-    end
+    gram_row <= head_addr[7:0];
+    gram_data <= head_data;
   end
 
   // credits
