@@ -62,7 +62,7 @@ three-MAC design. No requirement was eased.
        from the flagged symbol's ``tlast``.
      - test=faults (fault in weight beats and in Gram beats, measured from ``tlast``)
    * - R8
-     - Two chains flagged at one ``tlast`` need 36,864 clocks of multiply-accumulates, so both cannot meet 24,000.
+     - Two chains flagged at one ``tlast`` need 36,864 clocks of multiply-accumulates, and both cannot meet 24,000.
      - major
      - None. The requirements fix one multiply-accumulator per partition. The interface states 21,612 clocks for one
        fault and 43,224 for two.
@@ -107,7 +107,7 @@ three-MAC design. No requirement was eased.
        before sending it again.
      - test=faults (the DMA continues after the abort)
    * - S4
-     - A strong chain fails with alpha = 0.25, so b = 3, which saturates at 1 in 16 bits. The survivors get 0.15
+     - A strong chain fails with alpha = 0.25 and b = 3, which saturates at 1 in 16 bits. The survivors get 0.15
        instead of 0.3.
      - major, held
      - b is sent as a mantissa with a shared exponent on ``dd_exp`` (row C3).
@@ -141,7 +141,7 @@ three-MAC design. No requirement was eased.
        the downdate's 300-clock start allowance.
      - test=ordering (commit and fault right after a swap)
    * - C3
-     - Shared exponent on ``dd_``. We checked the ranges. Alpha is clamped to [2^-14, 1], so the exponent spans 0 to 14.
+     - Shared exponent on ``dd_``. We checked the ranges. With alpha clamped to [2^-14, 1], the exponent spans 0 to 14.
        The mantissa stays below 2 in magnitude, because the weight is below 1 and m below 2. The S4 case gives e = 2,
        m = 1.0 and survivors of exactly 0.3.
      - sound

@@ -181,7 +181,7 @@ Sample lanes
 Lane N carries the eight chains 8N to 8N+7, subcarrier-major and chain-minor. A subcarrier is eight consecutive
 transfers (chain 8N first), and a symbol of 3,276 subcarriers is 26,208 transfers with ``rxN_tlast`` on the last.
 The block counts subcarriers from ``tlast`` to ``tlast``, and takes any symbol of 12 to 3,456 subcarriers in steps
-of 12, so a testbench can use short symbols. Subcarrier k of a symbol belongs to weight group k div 48.
+of 12. A testbench can therefore use short symbols. Subcarrier k of a symbol belongs to weight group k div 48.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ of 12, so a testbench can use short symbols. Subcarrier k of a symbol belongs to
 All four lanes carry ``tlast`` on the same transfer. The block takes the symbol end from lane 0.
 
 Each lane has a four-entry FIFO, and ``rxN_tready`` falls when it is full. The join pops the four lanes together
-only when each holds a sample, so lanes may run apart by a few samples, and the lane ahead is simply held. A lane
+only when each holds a sample. Lanes may run apart by a few samples, and the lane ahead is simply held. A lane
 may be fed at any rate up to one sample per clock, and may pause anywhere.
 
 Alignment after a core reset
@@ -210,7 +210,7 @@ A core reset empties the lane FIFOs, which may have held different numbers of sa
 accepts and drops samples up to and including its first ``tlast``, with ``rxN_tready`` high. It then keeps
 samples for the join, which waits until all four lanes have dropped through a ``tlast``. The four sources must
 stand within 16 samples of one another when the reset ends. A lane that dropped more than 16 samples fewer than
-another was still in the previous symbol, so it drops through one more ``tlast``. Combining resumes at a symbol
+another was still in the previous symbol and drops through one more ``tlast``. Combining resumes at a symbol
 start on all four lanes, and that symbol is the first that the detectors judge.
 
 
@@ -369,7 +369,7 @@ Fault report
 ``fault_chain`` and ``fault_kind`` are valid in the clock of ``fault_valid``. A chain that is both dead and saturated is
 reported dead. An abort gives two reports, first kind 2 and then, in a later clock, kind 0 or 1 for the same chain.
 ``fault_done`` pulses once for every downdate, when its last corrected word has been written in all four partitions.
-Downdates run one at a time, so reports of kinds 0, 1 and 3 and ``fault_done`` pulses alternate.
+Downdates run one at a time, and reports of kinds 0, 1 and 3 alternate with ``fault_done`` pulses.
 
 Bounds
 ~~~~~~
@@ -380,7 +380,7 @@ of the clock in which that symbol's ``tlast`` is accepted on the last of the fou
 The requirement is 24,000 clocks. The bound holds when the fault waits for a session's Gram beats sent back to back,
 and when it falls within the swap guard.
 
-Two chains flagged at one ``tlast`` are handled one after the other, lowest number first, so the second ``fault_done``
+Two chains flagged at one ``tlast`` are handled one after the other, lowest number first, and the second ``fault_done``
 comes within 2 x 21,612 = 43,224 clocks of that ``tlast``. One multiply-accumulator per partition cannot do better.
 Each further chain adds at most 21,612 clocks in the same way.
 
@@ -388,7 +388,7 @@ Each further chain adds at most 21,612 clocks in the same way.
 Which set a symbol uses
 -----------------------
 
-A new weight set goes live at a swap, at the first sample of a symbol, so a symbol never mixes two sets. A swap is armed
+A new weight set goes live at a swap, at the first sample of a symbol. A symbol never mixes two sets. A swap is armed
 by a commit, or by a ``fault_done``, and is held while any downdate runs or is queued (section Where requests meet).
 Once it is armed and no longer held:
 
@@ -431,7 +431,7 @@ Forwarding
 A command with hop not zero leaves with hop - 1. A command with hop 0 is executed here, and its response takes its place
 in the stream: ``8'h80``, the command's byte 1, and the register's value after the access (read data, or the value now
 held after a write). Responses pass unchanged. The node delays the whole stream by a fixed number of ``ring_clk``
-cycles, at most 8, so frames keep their order and spacing. The bench must not depend on the exact delay.
+cycles, at most 8, and frames keep their order and spacing. The bench must not depend on the exact delay.
 
 Registers
 ~~~~~~~~~
@@ -505,7 +505,7 @@ saturated when its count of samples with I or Q at -2048 or 2047 exceeds ``THR_C
 The thresholds, ``EXCL_MASK``, ``STATUS``, ``FAULT_COUNT`` and ``LAST_FAULT`` cross between the clocks. A threshold
 write, or a ``CONTROL`` write, takes effect in the core within 32 ``ring_clk`` cycles after the frame's last byte enters
 ``ring_in``. The values read from the core lag it by at most 32 ``ring_clk`` cycles. A chain's ``EXCL_MASK`` bit is set
-when its downdate starts. Each threshold byte is passed on by itself, so a threshold rewritten byte by byte passes
+when its downdate starts. Each threshold byte is passed on by itself, and a threshold rewritten byte by byte passes
 through mixed values for a moment.
 
 During a reset
@@ -519,7 +519,7 @@ While ``ring_rst_n`` is low, and for at most 8 ``ring_clk`` cycles after it rise
 ``ring_out_valid`` is low. A frame cut by the reset is dropped whole, and a frame that is leaving is cut on ``ring_out``
 too, so the next node drops it. A ring reset returns every ring register to its reset value. The core keeps its last
 thresholds during the reset and combining goes on. When the ring is back it sends its thresholds to the core again,
-and these are the reset values, so the detectors flag nothing until the host writes them.
+and these are the reset values. The detectors then flag nothing until the host writes them.
 
 
 Resets
@@ -571,7 +571,7 @@ is free.
        session and falls under the next two cases. No beat is accepted while a downdate runs.
    * - Load against swap
      - A swap is armed only after every accepted load write and Gram write has reached its SRAM. From a commit until
-       80 clocks after its swap ``ld_ready`` is low, so at most one set waits for a swap.
+       80 clocks after its swap ``ld_ready`` is low, and at most one set waits for a swap.
    * - A fault during weight beats
      - The session is aborted (kind 2), its words are dropped, and the downdate runs at once from the active set.
        ``STATUS`` bit 0 is set. The rest of the session is dropped through its ``ld_last``.

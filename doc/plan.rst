@@ -28,7 +28,7 @@ Every other figure in this document follows from the few in the table below.
      - 4,096-point FFT at 30 kHz spacing
    * - Core clock ``clk``
      - 1,105.92 MHz
-     - nine times the sample rate, so one clock is 904.22 ps (904.2 ps in the constraints)
+     - nine times the sample rate, a period of 904.22 ps (904.2 ps in the constraints)
    * - Symbol
      - 39,456 clocks
      - 4,096 + 288 samples of 9 clocks each
@@ -61,7 +61,7 @@ Data flow
 ~~~~~~~~~
 
 Each of the four sample lanes carries the eight chains of one partition, subcarrier-major and
-chain-minor, so a subcarrier is eight consecutive samples. The spine takes each lane into its own
+chain-minor. A subcarrier is thus eight consecutive samples. The spine takes each lane into its own
 four-entry skid FIFO and pops all four lanes together. The popped samples go to the detectors and, one
 lane each, to the four partitions (lane 0 to ``u_part_nw``, 1 to ``u_part_sw``, 2 to ``u_part_ne``, 3 to
 ``u_part_se``). The partitions run in lockstep and never stall, and the only flow control is at the lane
@@ -83,13 +83,13 @@ The samples of a block are written into one half of a double-buffered sample sto
 clock after the last one arrives (block completion), processing starts and takes exactly 32 clocks. In
 processing clock t = 4n + l (chain n from 0 to 7, layer l from 0 to 3), CMAC k multiplies the sample of
 subcarrier k and chain n by v(n,l) and adds the product to its layer-l accumulator. One weight word holds
-all four layers of one chain, so the weight bank is read once every four clocks and each word serves all
-N CMACs. After processing, the N results leave on ``ps_out_`` one per clock, in subcarrier order.
+all four layers of one chain. The weight bank is therefore read once every four clocks, and each word serves
+all N CMACs. After processing, the N results leave on ``ps_out_`` one per clock, in subcarrier order.
 
 The join lets block completions follow each other by at least 32 clocks and pops at most 8N samples in any
 32 clocks. A block of the store is then free in time. Say block b-1 completes at clock C. It reads its half
 of the store in clocks C to C+31. Block b completes at C+32 or later, and block b+1, which writes the same
-half, sends its first sample after block b's last, so no earlier than C+32. The weight copy that a block
+half, sends its first sample after block b's last, which is no earlier than C+32. The weight copy that a block
 uses is the one selected at its first sample and travels with the block.
 
 .. list-table::
@@ -110,7 +110,7 @@ uses is the one selected at its first sample and travels with the block.
      - 89% of 39,456
 
 Both counts keep up with a full carrier. At N = 3 the join runs slower than a realistic
-lane (one subcarrier in 9 clocks), so the lanes are held back during the symbol and catch up in the 4,512
+lane (one subcarrier in 9 clocks). The lanes are then held back during the symbol and catch up in the 4,512
 clocks of the cyclic prefix and guard bins.
 
 ``NUM_CMAC`` is a package parameter in {3, 4}, planned at 4. It is set at the first synthesis to the value
@@ -119,7 +119,7 @@ whose cell count is nearest the estimate of 28,000 cells a partition, and entere
 Partial sums and the lower feed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ps_out_data`` is driven straight from registers and ``ps_in_data`` goes straight into registers, so the
+``ps_out_data`` is driven straight from registers and ``ps_in_data`` goes straight into registers. The
 hop from an upper partition to the one below is register to register with only wire and buffers between.
 The upper sum of subcarrier k sits in the upper ``ps_out_`` register one clock after the upper partition
 has finished it, and in the lower ``ps_in_`` register one clock later. We therefore give the lower
@@ -133,9 +133,9 @@ Final adder and output FIFO
 
 The final adder adds the sw and se sums per layer and component, rounds, saturates and writes one word into
 the output FIFO, with ``out_tlast`` on the last subcarrier of a symbol. The join takes one output slot at the
-first sample of every subcarrier that it pops and gets it back when a word leaves the output port, so the
-FIFO never overflows. It holds 16 words, with 17 slots counting the output register. With ``out_tready``
-high, four words leave every 32 clocks at N = 4, so the FIFO only fills when the consumer stalls.
+first sample of every subcarrier that it pops and gets it back when a word leaves the output port. The
+FIFO therefore never overflows. It holds 16 words, with 17 slots counting the output register. With ``out_tready``
+high, four words leave every 32 clocks at N = 4, and the FIFO only fills when the consumer stalls.
 
 ``out_tready`` drives the output register's load enable and the FIFO pop directly. A ready taken through a
 register would repeat or drop a beat.
@@ -199,7 +199,7 @@ The weight bank
 ~~~~~~~~~~~~~~~
 
 Each partition keeps two copies of its 576 weight words (72 groups of eight chains) in five 256x128 SRAMs.
-Word i = 8g + c of copy k is held in SRAM (i mod 5) at row 128k + (i div 5), so rows 0 to 115 and 128 to 243
+Word i = 8g + c of copy k is held in SRAM (i mod 5) at row 128k + (i div 5). Rows 0 to 115 and 128 to 243
 are used. One copy is active and feeds the combiner, and the other is idle and takes loads and
 corrections. A copy-select bit in each partition follows ``smp_swap``. It starts at copy 0 after a core
 reset.
@@ -213,7 +213,7 @@ SRAM arbitration
 
 The combiner's read always takes its SRAM. Load writes, downdate reads and writes, and readback reads share
 one further access a clock, on any SRAM that the combiner leaves free, granted round robin. The combiner
-reads once in four clocks, so in three clocks of four every SRAM is free, and an eligible requester waits
+reads once in four clocks. In three clocks of four every SRAM is free, and an eligible requester waits
 at most a few clocks. The order among these three requesters is free. The rules of section Ordering rules
 keep them from meeting on one word.
 
@@ -272,8 +272,8 @@ The downdate
 ~~~~~~~~~~~~
 
 With channel matrix H and noise power sigma^2, the MMSE combiner is W = H G^-1 with G = H^H H + sigma^2 I (4
-x 4, Hermitian). The host loads v = conj(W) as weights and Gs = conj(G) as Gram matrices, so every step
-below works on stored words as they are. When chain f fails, we remove it from every group by a
+x 4, Hermitian). The host loads v = conj(W) as weights and Gs = conj(G) as Gram matrices. Every step
+below then works on stored words as they are. When chain f fails, we remove it from every group by a
 Sherman-Morrison update instead of waiting for the host. For each of the 72 groups the spine
 
 1. fetches the failed chain's word v_f over ``rb_`` from the partition that owns it,
@@ -292,7 +292,7 @@ chain f.
 The exponent
 ~~~~~~~~~~~~
 
-1/alpha has no upper bound, so b cannot be sent in a fixed format. The front end shifts alpha left by e
+1/alpha has no upper bound, and b cannot be sent in a fixed format. The front end shifts alpha left by e
 places (0 to 14) into (2^26, 2^27], takes the mantissa m = floor(2^41 / A) in [2^14, 2^15), and sends b as a
 Q2.14 mantissa with exp = e on ``dd_exp``. The partitions shift each product by the exponent before adding it
 to the weight. Take one layer where the failed chain has h = 1, the 31 others h = 0.1 and sigma^2 = 0.023.
@@ -306,9 +306,9 @@ Budget
 ~~~~~~
 
 Each partition has one real 16 x 16 multiply-accumulator for the downdate. A chain takes 16 real products for
-c = v . a and 16 for d = c b, so 32, and a group of eight chains 256. Two chains are interleaved, so the
-multiplier never waits for a sum to finish. The spine front end has two real multipliers and needs about 118
-real products a group, so it computes group g+1 while the partitions apply group g, and broadcasts it once all
+c = v . a and 16 for d = c b, 32 in all, and a group of eight chains takes 256. Two chains are interleaved to
+keep the multiplier from waiting for a sum to finish. The spine front end has two real multipliers and needs about 118
+real products a group. It computes group g+1 while the partitions apply group g, and broadcasts it once all
 four have raised ``dd_done``.
 
 .. list-table::
@@ -330,7 +330,7 @@ The requirement is 24,000 clocks, which leaves 2,388. The start allowance holds 
 that can come first: the 144 Gram beats of a session that is sending them, or the 80-clock swap guard.
 The two never occur together, because ``ld_ready`` is low during the guard.
 
-Two chains flagged at one ``tlast`` are handled one after the other, so the second ``fault_done`` comes within
+Two chains flagged at one ``tlast`` are handled one after the other, and the second ``fault_done`` comes within
 2 x 21,612 = 43,224 clocks. With one multiplier per partition the 36,864 clocks of work cannot be shortened,
 and the interface states this bound.
 
@@ -360,8 +360,8 @@ These rules decide every case where a load, a downdate and a swap can meet.
 3. A fault flagged while a session has sent no Gram beat aborts the session. Its words are dropped, the abort
    is reported, and the downdate runs at once from the active copy into the idle copy, which it rewrites
    entirely. The Gram SRAMs still hold the active set's matrices, because no Gram beat was written. Whether
-   the session has sent a Gram beat is decided when the downdate is about to start, so a Gram beat accepted
-   while the downdate is being armed makes the fault wait as in the next rule.
+   the session has sent a Gram beat is decided when the downdate is about to start. A Gram beat accepted
+   while the downdate is being armed therefore makes the fault wait as in the next rule.
 4. A fault flagged during the Gram beats waits for ``ld_last`` (at most 144 beats) and then runs on the
    committed set.
 5. After an abort the spine accepts and drops every beat through that session's ``ld_last`` without
@@ -377,7 +377,7 @@ These rules decide every case where a load, a downdate and a swap can meet.
 9. For 80 clocks after a swap, ``ld_ready`` stays low and no downdate starts.
 
 For example, a session commits during symbol s, and chain 5 is flagged at its ``tlast``.
-The swap is pending, so the downdate reads the committed set from the idle copy and corrects it in place. The
+With the swap pending, the downdate reads the committed set from the idle copy and corrects it in place. The
 swap waits until ``fault_done``, and the first symbol after it runs on the committed set without chain 5.
 
 
@@ -386,13 +386,13 @@ Resets
 
 ``rst_n`` resets the core clock domain and ``ring_rst_n`` the register ring. Each is asserted asynchronously
 and released through a two-stage reset synchronizer. Below that, every flip-flop takes a synchronous reset
-from a short pipeline (two stages in the spine, one more at the partition pins), so all but the synchronizer
-flops can be scan flops. ASAP7 has no scan flop with an asynchronous reset.
+from a short pipeline (two stages in the spine, one more at the partition pins). All but the synchronizer
+flops can then be scan flops. ASAP7 has no scan flop with an asynchronous reset.
 
 A core reset alone clears the datapath, the lane FIFOs and join, the detectors, the fault queue and
 exclusion mask, the session state, the swap and copy-select state, and the core half of the ring crossing. It
-leaves the SRAM contents undefined for use, so weights and Gram matrices must be loaded again. Once released,
-each lane drops samples through its first ``tlast`` and the join starts at the next symbol, so combining
+leaves the SRAM contents undefined for use, and weights and Gram matrices must be loaded again. Once released,
+each lane drops samples through its first ``tlast`` and the join starts at the next symbol, where combining
 resumes aligned. The ring keeps working, reads core values as their reset values, and sends its thresholds
 to the core again when the core comes back.
 
@@ -400,7 +400,7 @@ A ring reset alone clears the ring node, its registers and its half of the cross
 The core keeps its thresholds during the reset. When the ring is back, it sends its thresholds to the core
 again, and these are the reset values, which flag nothing until the host writes them.
 
-Each side learns of the other's reset through a synchronizer, so no transfer between the clocks waits
+Each side learns of the other's reset through a synchronizer, and no transfer between the clocks waits
 forever. While a domain is in reset, including its reset pipeline, its ports accept nothing:
 ``rxN_tready``, ``ld_ready``, ``out_tvalid`` and ``fault_valid`` are low for the core, and the ring input is
 ignored with ``ring_out_valid`` low for the ring.
@@ -463,7 +463,7 @@ at 1, and ``clk`` and ``ring_clk`` both run at 10 ns. Scan flops and chains are 
      - 4 x 4 + 4 + 1 = 21
      -
 
-A chain never mixes clocks, so no lockup latches are needed. Synchronizer and reset-synchronizer flops stay
+A chain never mixes clocks and needs no lockup latches. Synchronizer and reset-synchronizer flops stay
 out of the chains, and no chain ends on a synchronizer's first stage. Clock gates are ICGx1 cells behind a
 wrapper, with their test enable on ``scan_en``.
 
@@ -530,7 +530,7 @@ is twice the partition width, the spine and two channels.
 
 Along the spine from south to north, the detectors, lane FIFOs, load router and final adder sit at the south
 end, next to their pins. The Gram SRAMs, the downdate front end and the ``dd_`` broadcast registers sit at
-mid-height, so the broadcast reaches all four partitions over about half the die height. The Gram SRAMs stand
+mid-height, from where the broadcast reaches all four partitions over about half the die height. The Gram SRAMs stand
 against the spine's east edge with their pins toward its logic. The output FIFO and the fault report sit at
 the north end.
 
@@ -648,7 +648,7 @@ each rail, which are given to sign-off as feed points.
 
 The static drop may reach 3% per rail. Since the drops of the two levels add, we give 1% to a partition and 2%
 to the top, which is 6.3 mV and 12.6 mV at 0.63 V. SRAM power is taken as 3.0 mW per 256x128 and 1.8 mW per
-256x64, so 20 x 3.0 + 2 x 1.8 = 63.6 mW on the die and 15 mW in each partition. Logic power comes from the
+256x64, which gives 20 x 3.0 + 2 x 1.8 = 63.6 mW on the die and 15 mW in each partition. Logic power comes from the
 workload run's activity.
 
 
@@ -724,7 +724,7 @@ The time left inside the block is the period less the outside delay and the setu
      - 4,973 ps
 
 Minimum delays are zero, drivers are BUFx2_ASAP7_75t_R and loads 5 fF. Every output of both levels is driven by a
-register, and every input goes into a register through at most an enable or a select, so no path runs from an
+register, and every input goes into a register through at most an enable or a select. No path runs from an
 input port to an output port.
 
 Partition budgets
@@ -737,7 +737,7 @@ the partition's spine-facing ports carry 0.6 x 904.2 = 542.5 ps of input or outp
 904.2 - 542.5 - 27 = 335 ps inside. The spine's share holds its register, its 30 ps offset, the channel of at
 most 12 um and its buffers.
 
-The hop from an upper ``ps_out_`` register to a lower ``ps_in_`` register has a partition on both sides, so each
+The hop from an upper ``ps_out_`` register to a lower ``ps_in_`` register has a partition on both sides, and each
 side gets half the period. ``ps_out_`` and ``ps_in_`` carry 452.1 ps of output or input delay, which leaves
 904.2 - 452.1 - 27 = 425 ps inside, and the two halves add up to one clock.
 
