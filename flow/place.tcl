@@ -1,0 +1,35 @@
+source flow/setup.tcl
+load_stage $out/3_pdn.odb
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}]
+
+# global placement, timing-driven, with the flops already scan flops
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# slew, capacitance and fanout repair
+repair_design
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/4_place.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place.electrical.rpt
+report_cell_usage $reports/4_place.area.rpt
+report_worst_slack -max -digits 1 > $reports/4_place.summary.rpt
+report_tns -digits 1 >> $reports/4_place.summary.rpt
+report_worst_slack -min -digits 1 >> $reports/4_place.summary.rpt
+
+save_stage 4_place

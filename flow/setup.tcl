@@ -1,0 +1,93 @@
+set kit $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit/lib/NLDM
+set design $::env(DESIGN)
+set out $::env(OUT_DIR)
+
+set_thread_count $::env(THREADS)
+
+# Kit cells at the slow corner in the flavours that synthesis used, and the macros' single typical view
+proc read_slow_libraries {} {
+  global lib_dir
+  foreach vt $::env(SYNTH_VT) {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+proc read_physical_views {} {
+  global kit
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(SYNTH_VT) {
+    set tag [string map {VT ""} $vt]
+    read_lef $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $::env(MACROS) {
+    read_lef $kit/lef/$macro.lef
+  }
+}
+
+# Resume from a stage's database with the mode's constraints and the kit's wire estimates.
+proc load_stage {odb} {
+  global kit
+  read_slow_libraries
+  read_db $odb
+  read_sdc $::env(SDC)
+  source $kit/setRC.tcl
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
+
+# Cell counts, areas and threshold flavours of the block, printed and written to a file
+proc report_cell_usage {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts {cells 0 flops 0 scan_flops 0 taps 0 buffers 0 macros 0 LVT 0 RVT 0 SLVT 0}
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[string match TAPCELL* $name]} {
+      dict incr counts taps
+      continue
+    }
+    dict incr counts cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^(DFF|SDF)} $name]} { dict incr counts flops }
+    if {[string match SDF* $name]} { dict incr counts scan_flops }
+    if {[regexp {^BUF} $name]} { dict incr counts buffers }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { dict incr counts ${flavour}VT }
+  }
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set lines {}
+  lappend lines [format "die            %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  lappend lines [format "core           %.3f x %.3f um, %.1f um2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
+  lappend lines [format "cells          %d (%d flops, %d scan flops, %d buffers), %d taps, %d macros" \
+    [dict get $counts cells] [dict get $counts flops] [dict get $counts scan_flops] [dict get $counts buffers] [dict get $counts taps] [dict get $counts macros]]
+  lappend lines [format "cell area      %.1f um2" $cell_area]
+  lappend lines [format "macro area     %.1f um2" $macro_area]
+  lappend lines [format "utilization    %.1f%% of the core, cells and macros" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  foreach flavour {LVT RVT SLVT} {
+    lappend lines [format "%-14s %.1f%% of cells" $flavour [expr {100.0 * [dict get $counts $flavour] / max(1, [dict get $counts cells])}]]
+  }
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
