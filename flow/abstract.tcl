@@ -11,24 +11,17 @@ foreach macro $::env(PART_MACROS) {
   read_liberty $kit/lib/NLDM/$macro.lib
 }
 
-# The timing model counts an input's driving cell into every arc, so the
-# partition's constraints are read without set_driving_cell.
-set text [string map [list "\\\n" " "] [read [open $::env(PART_SDC)]]]
-set lines {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} continue
-  lappend lines $line
-}
-set sdc $out_dir/${part}_$corner.sdc
-set channel [open $sdc w]
-puts $channel [join $lines "\n"]
-close $channel
-
+# The timing model counts an input's driving cell into every arc, so the partition's
+# constraints are read with set_driving_cell turned off, in sourced files too.
+rename set_driving_cell driving_cell_kept
+proc set_driving_cell {args} {}
 set ::clock_tree_built $::env(PART_CLOCK_TREE_BUILT)
+read_sdc $::env(PART_SDC)
+rename set_driving_cell ""
+rename driving_cell_kept set_driving_cell
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-read_sdc $sdc
 
 # parasitics
 source $kit/setRC.tcl

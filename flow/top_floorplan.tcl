@@ -106,18 +106,23 @@ set spine_x1 [expr {$spine_x0 + $spine_width}]
 set east_x [partition_x [expr {$spine_x1 + $channel}] MY]
 set die_width [snap_up [expr {$east_x + $part_width}] $site_width]
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
-  -site [$site getName]
+# The core stops one row short of the south and north edges, so the outer rails keep their vias.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site [$site getName]
 source $kit/openRoad/make_tracks.tcl
 
 # Partitions: the west pair unmirrored with the spine to its east, the east pair mirrored about the
-# vertical axis, upper copies straight above the lower ones.
+# vertical axis, upper copies straight above the lower ones. They reach the die's edges, outside the
+# core, so they are placed in the database directly.
 foreach {name x y orientation} [list \
     u_part_nw $west_x $upper_y R0 \
     u_part_sw $west_x $lower_y R0 \
     u_part_ne $east_x $upper_y MY \
     u_part_se $east_x $lower_y MY] {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
 }
 
 # Gram SRAMs at mid-height against the spine's east edge, pins facing the spine's logic to the west,

@@ -1,5 +1,5 @@
 set kit $::env(FLOW_HOME)/platforms/asap7
-set vt_tags {R L SL}
+set vt_tags [lmap vt $::env(SYNTH_VT) {string map {VT ""} $vt}]
 
 proc read_physical {} {
   global kit vt_tags

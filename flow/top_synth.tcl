@@ -23,6 +23,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DF
 foreach lib [concat $cell_libs $flop_lib] {
   read_liberty -lib $lib
 }
+
+# The clock-gate wrapper names the RVT ICG cell, whichever flavour maps the flops.
+foreach vt [lrange $::env(SYNTH_VT) 1 end] {
+  read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
 foreach macro $::env(SYNTH_MACROS) {
   read_liberty -lib $lib_dir/$macro.lib
 }

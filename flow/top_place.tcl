@@ -1,0 +1,40 @@
+source [file dirname [info script]]/top_kit.tcl
+
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+read_db $out/3_pdn.odb
+read_timing SS
+source $kit/setRC.tcl
+read_sdc $::env(TOP_SDC)
+
+# the synthesis don't-use list, for repair too
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL*}
+
+# The spine is sized for 56%, so the placer aims a little above it to keep the logic compact
+# around its pins and the partitions' edges.
+global_placement -timing_driven -density 0.65 -skip_io
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports at SS with the constraints' 5% derates
+set report $out/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set handle [open $out/4_place_summary.rpt w]
+puts $handle "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $handle "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $handle "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+puts $handle "setup_violations [sta::endpoint_violation_count max]"
+close $handle
+report_design_area
+
+write_db $out/4_place.odb
+
+# layout picture, with the top's mesh hidden so the spine's cells show
+save_image -width 1600 -display_option {Layers/M8 false} -display_option {Layers/M9 false} $out/4_place.png
