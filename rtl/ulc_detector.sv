@@ -1,8 +1,9 @@
 // Chain detectors: symbol power and clipped-sample count for each of the 32 chains.
-// Each lane has one squarer and one accumulate adder shared by its eight chains, since a lane pops one chain
-// per clock. The first subcarrier of a symbol overwrites the sums instead of adding. The clock after the
-// symbol's last sample is accumulated, every chain is compared with the thresholds and det_valid pulses,
-// provided the detectors saw the symbol's first sample since reset.
+// Each lane has two squarers, one accumulate adder and one pair of threshold comparators shared by its eight
+// chains, since a lane pops one chain per clock. The first subcarrier of a symbol overwrites the sums instead
+// of adding. The clock after each update, the new sums are compared with the thresholds and the chain keeps
+// the flags, so after the symbol's last sample each chain holds its flags for the whole symbol. They are then
+// registered together with a det_valid pulse, provided the detectors saw the symbol's first sample since reset.
 module ulc_detector
   import ulc_pkg::*;
 (
@@ -26,32 +27,35 @@ module ulc_detector
 );
 
   localparam int SQUARE_BITS = 2 * SAMPLE_BITS - 1;
-  localparam int POWER_BITS = 2 * SAMPLE_BITS;
   localparam int ACC_BITS = 36;
   localparam int CLIP_BITS = 12;
 
   logic seen;
 
-  logic square_valid;
-  logic [2:0] square_chain;
-  logic square_fresh;
-  logic square_last;
-  logic [3:0][SQUARE_BITS-1:0] square_i;
-  logic [3:0][SQUARE_BITS-1:0] square_q;
-  logic [3:0] square_clip;
 
   logic sum_valid;
   logic [2:0] sum_chain;
   logic sum_fresh;
   logic sum_last;
-  logic [3:0][POWER_BITS-1:0] sum_power;
+  logic [3:0][1:0][SQUARE_BITS-1:0] sum_square;
   logic [3:0] sum_clip;
 
-  logic [31:0][ACC_BITS-1:0] power;
-  logic [31:0][CLIP_BITS-1:0] clips;
+  logic [3:0][7:0][ACC_BITS-1:0] power;
+  logic [3:0][7:0][CLIP_BITS-1:0] clips;
+  logic [3:0][7:0] dead;
+  logic [3:0][7:0] saturated;
   logic [7:0] chain_clk;
+  logic [3:0][ACC_BITS-1:0] sum_read;
   logic [3:0][ACC_BITS-1:0] power_next;
   logic [3:0][CLIP_BITS-1:0] clips_next;
+  logic written_valid;
+  logic [2:0] written_chain;
+  logic [3:0][ACC_BITS-5:0] written_power;
+  logic [3:0][CLIP_BITS-1:0] written_clips;
+  logic [7:0] flag_chain_clk;
+  logic [3:0] dead_next;
+  logic [3:0] saturated_next;
+  logic written_last;
   logic compare;
   logic flag_clk;
 
@@ -65,81 +69,60 @@ module ulc_detector
   end
 
   // squares and clip test
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      square_valid <= 1'b0;
-      square_last <= 1'b0;
-    end else begin
-      square_valid <= sample_valid;
-      square_last <= sample_valid & sample_last;
-    end
-  end
-
-  for (genvar l = 0; l < 4; l++) begin : g_square
-    logic signed [SAMPLE_BITS-1:0] in_phase;
-    logic signed [SAMPLE_BITS-1:0] quadrature;
-    logic signed [2*SAMPLE_BITS-1:0] product_i;
-    logic signed [2*SAMPLE_BITS-1:0] product_q;
-    logic clipped;
-
-    assign in_phase = sample_data[l][SAMPLE_BITS-1:0];
-    assign quadrature = sample_data[l][2*SAMPLE_BITS-1:SAMPLE_BITS];
-    assign product_i = in_phase * in_phase;
-    assign product_q = quadrature * quadrature;
-    assign clipped = (in_phase == 12'sh800) | (in_phase == 12'sh7FF) | (quadrature == 12'sh800) | (quadrature == 12'sh7FF);
-
-    always_ff @(posedge clk) begin
-      square_i[l] <= product_i[SQUARE_BITS-1:0];
-      square_q[l] <= product_q[SQUARE_BITS-1:0];
-      square_clip[l] <= clipped;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    square_chain <= sample_chain;
-    square_fresh <= sample_fresh;
-  end
-
-  // sample power
+  // A component x is squared from its ones' complement magnitude m (m = |x| - 1 when negative, which keeps
+  // -2048 in 11 bits): x^2 = m^2 + 2m + 1 for negative x. m^2 uses only the upper half of the partial products.
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      sum_valid <= square_valid;
-      sum_last <= square_last;
+      sum_valid <= sample_valid;
+      sum_last <= sample_valid & sample_last;
     end
   end
 
-  for (genvar l = 0; l < 4; l++) begin : g_sum
+  for (genvar l = 0; l < 4; l++) begin : g_power
+    logic [1:0][SAMPLE_BITS-2:0] magnitude;
+    logic [1:0] negative;
+    logic [1:0][SQUARE_BITS-1:0] square;
+
+    // one partial product row per magnitude bit, summed as one adder tree
+    for (genvar k = 0; k < 2; k++) begin : g_component
+      assign negative[k] = sample_data[l][SAMPLE_BITS*k + SAMPLE_BITS-1];
+      assign magnitude[k] = sample_data[l][SAMPLE_BITS*k +: SAMPLE_BITS-1] ^ {(SAMPLE_BITS-1){negative[k]}};
+
+      always_comb begin
+        square[k] = SQUARE_BITS'({magnitude[k], 1'b1}) & {SQUARE_BITS{negative[k]}};
+        for (int i = 0; i < SAMPLE_BITS - 1; i++) begin
+          square[k] = square[k] + (((SQUARE_BITS'(1) << (2 * i)) | ((SQUARE_BITS'(magnitude[k]) >> (i + 1)) << (2 * i + 2))) & {SQUARE_BITS{magnitude[k][i]}});
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      sum_power[l] <= POWER_BITS'(square_i[l]) + POWER_BITS'(square_q[l]);
-      sum_clip[l] <= square_clip[l];
+      sum_square[l] <= square;
+      sum_clip[l] <= (&magnitude[0]) | (&magnitude[1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_chain <= square_chain;
-    sum_fresh <= square_fresh;
+    sum_chain <= sample_chain;
+    sum_fresh <= sample_fresh;
   end
 
   // accumulate into the popped chain
+  // The power sum is read one stage early, which is safe because a chain comes back at most every eight pops
+  // within a symbol, and the first subcarrier of a symbol does not read it.
   for (genvar l = 0; l < 4; l++) begin : g_accumulate
-    logic [ACC_BITS-1:0] power_read;
     logic [CLIP_BITS-1:0] clips_read;
 
-    assign power_read = power[8*l + int'(sum_chain)];
-    assign clips_read = clips[8*l + int'(sum_chain)];
-
-    always_comb begin
-      if (sum_fresh) begin
-        power_next[l] = ACC_BITS'(sum_power[l]);
-        clips_next[l] = CLIP_BITS'(sum_clip[l]);
-      end else begin
-        power_next[l] = power_read + ACC_BITS'(sum_power[l]);
-        clips_next[l] = (clips_read == '1) ? clips_read : clips_read + CLIP_BITS'(sum_clip[l]);
-      end
+    always_ff @(posedge clk) begin
+      sum_read[l] <= sample_fresh ? '0 : power[l][sample_chain];
     end
+
+    assign clips_read = sum_fresh ? '0 : clips[l][sum_chain];
+    assign power_next[l] = sum_read[l] + ACC_BITS'(sum_square[l][0]) + ACC_BITS'(sum_square[l][1]);
+    assign clips_next[l] = (clips_read == '1) ? clips_read : clips_read + CLIP_BITS'(sum_clip[l]);
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_chain
@@ -152,19 +135,59 @@ module ulc_detector
 
     always_ff @(posedge chain_clk[c]) begin
       for (int l = 0; l < 4; l++) begin
-        power[8*l + c] <= power_next[l];
-        clips[8*l + c] <= clips_next[l];
+        power[l][c] <= power_next[l];
+        clips[l][c] <= clips_next[l];
       end
     end
   end
 
-  // compare at the end of the symbol
+  // threshold compare of the written sums
   always_ff @(posedge clk) begin
     if (rst) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_chain <= sum_chain;
+    for (int l = 0; l < 4; l++) begin
+      written_power[l] <= power_next[l][ACC_BITS-1:4];
+      written_clips[l] <= clips_next[l];
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_threshold
+    assign dead_next[l] = (written_power[l] < thr_power);
+    assign saturated_next[l] = (written_clips[l] > thr_clip);
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_flag
+    ulc_clock_gate u_gate (
+      .clk    (clk),
+      .enable (written_valid & (written_chain == 3'(c))),
+      .scan_en(scan_en),
+      .gclk   (flag_chain_clk[c])
+    );
+
+    always_ff @(posedge flag_chain_clk[c]) begin
+      for (int l = 0; l < 4; l++) begin
+        dead[l][c] <= dead_next[l];
+        saturated[l][c] <= saturated_next[l];
+      end
+    end
+  end
+
+  // flags at the end of the symbol
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_last <= 1'b0;
       compare <= 1'b0;
       det_valid <= 1'b0;
     end else begin
-      compare <= sum_valid & sum_last;
+      written_last <= sum_valid & sum_last;
+      compare <= written_last;
       det_valid <= compare & seen;
     end
   end
@@ -177,14 +200,12 @@ module ulc_detector
   );
 
   always_ff @(posedge flag_clk) begin
-    for (int c = 0; c < 32; c++) begin
-      if (rst) begin
-        det_dead[c] <= 1'b0;
-        det_sat[c] <= 1'b0;
-      end else begin
-        det_dead[c] <= (power[c][ACC_BITS-1:4] < thr_power);
-        det_sat[c] <= (clips[c] > thr_clip);
-      end
+    if (rst) begin
+      det_dead <= '0;
+      det_sat <= '0;
+    end else begin
+      det_dead <= dead;
+      det_sat <= saturated;
     end
   end
 

@@ -16,24 +16,20 @@ module ulc_final_add
   localparam int COMPONENTS = 2 * LAYERS;
   localparam int SUM_BITS = PSUM_BITS + 1;
   localparam int SHIFT = 7;
-  localparam int SHIFTED_BITS = SUM_BITS + 1 - SHIFT;
+  localparam int SHIFTED_BITS = SUM_BITS - SHIFT + 1;
 
   logic capture_valid;
   logic [PSUM_WORD_BITS-1:0] capture_sw;
   logic [PSUM_WORD_BITS-1:0] capture_se;
-  logic sum_valid;
-  logic [COMPONENTS-1:0][SUM_BITS-1:0] sum;
 
   // capture at the spine edge
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
-      sum_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       capture_valid <= sw_valid;
-      sum_valid <= capture_valid;
-      word_valid <= sum_valid;
+      word_valid <= capture_valid;
     end
   end
 
@@ -44,22 +40,14 @@ module ulc_final_add
 
   // component k is I (even k) or Q (odd k) of layer k/2, at bits [24k+23:24k] of a partial sum word
   for (genvar k = 0; k < COMPONENTS; k++) begin : g_component
-    logic signed [PSUM_BITS-1:0] term_sw;
-    logic signed [PSUM_BITS-1:0] term_se;
-    logic signed [SUM_BITS:0] rounded;
+    logic signed [SUM_BITS-1:0] sum;
     logic signed [SHIFTED_BITS-1:0] shifted;
     logic [OUT_BITS-1:0] saturated;
 
-    assign term_sw = capture_sw[PSUM_BITS*k +: PSUM_BITS];
-    assign term_se = capture_se[PSUM_BITS*k +: PSUM_BITS];
+    assign sum = SUM_BITS'($signed(capture_sw[PSUM_BITS*k +: PSUM_BITS])) + SUM_BITS'($signed(capture_se[PSUM_BITS*k +: PSUM_BITS]));
 
-    always_ff @(posedge clk) begin
-      sum[k] <= SUM_BITS'(term_sw) + SUM_BITS'(term_se);
-    end
-
-    // round half up, then saturate
-    assign rounded = $signed(sum[k]) + (SUM_BITS+1)'(1 << (SHIFT - 1));
-    assign shifted = rounded[SUM_BITS:SHIFT];
+    // round half up: adding 2^6 before the shift carries into bit 7 exactly when bit 6 is set
+    assign shifted = SHIFTED_BITS'($signed(sum[SUM_BITS-1:SHIFT])) + SHIFTED_BITS'(sum[SHIFT-1]);
 
     always_comb begin
       if (shifted > SHIFTED_BITS'(2**(OUT_BITS-1) - 1)) begin

@@ -45,7 +45,9 @@ module ulc_join
 
   logic aligned;
   logic all_done;
+  logic [5:0] max_next;
   logic [5:0] max_count;
+  logic settled;
   logic [3:0] behind;
 
   logic [POSITION_BITS-1:0] position;
@@ -59,15 +61,20 @@ module ulc_join
   logic swap;
 
   // lane alignment after reset
+  // The decision waits one clock after every lane is done, so that the registered maximum is settled.
   assign all_done = ~|dropping;
 
   always_comb begin
-    max_count = drop_count[0];
+    max_next = drop_count[0];
     for (int i = 1; i < 4; i++) begin
-      if (drop_count[i] > max_count) begin
-        max_count = drop_count[i];
+      if (drop_count[i] > max_next) begin
+        max_next = drop_count[i];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    max_count <= max_next;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_behind
@@ -76,11 +83,13 @@ module ulc_join
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      settled <= 1'b0;
       aligned <= 1'b0;
       redo <= '0;
     end else begin
-      redo <= (all_done & ~aligned & ~|redo) ? behind : 4'd0;
-      if (all_done & ~|behind & ~|redo) begin
+      settled <= all_done & ~|redo;
+      redo <= (settled & all_done & ~aligned & ~|redo) ? behind : 4'd0;
+      if (settled & all_done & ~|behind & ~|redo) begin
         aligned <= 1'b1;
       end
     end
