@@ -133,11 +133,17 @@ module ulc_detector
       .gclk   (chain_clk[c])
     );
 
+    logic [3:0][ACC_BITS-1:0] chain_power;
+    logic [3:0][CLIP_BITS-1:0] chain_clips;
+
     always_ff @(posedge chain_clk[c]) begin
-      for (int l = 0; l < 4; l++) begin
-        power[l][c] <= power_next[l];
-        clips[l][c] <= clips_next[l];
-      end
+      chain_power <= power_next;
+      chain_clips <= clips_next;
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign power[l][c] = chain_power[l];
+      assign clips[l][c] = chain_clips[l];
     end
   end
 
@@ -171,11 +177,17 @@ module ulc_detector
       .gclk   (flag_chain_clk[c])
     );
 
+    logic [3:0] chain_dead;
+    logic [3:0] chain_saturated;
+
     always_ff @(posedge flag_chain_clk[c]) begin
-      for (int l = 0; l < 4; l++) begin
-        dead[l][c] <= dead_next[l];
-        saturated[l][c] <= saturated_next[l];
-      end
+      chain_dead <= dead_next;
+      chain_saturated <= saturated_next;
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign dead[l][c] = chain_dead[l];
+      assign saturated[l][c] = chain_saturated[l];
     end
   end
 

@@ -49,9 +49,13 @@ module ulc_lane
       .gclk   (entry_clk[i])
     );
 
+    logic [ENTRY_BITS-1:0] stored;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= {tlast, tdata};
+      stored <= {tlast, tdata};
     end
+
+    assign entry[i] = stored;
   end
 
   assign head_data = entry[read_pointer][2*SAMPLE_BITS-1:0];

@@ -70,9 +70,13 @@ module ulc_out_fifo
       .gclk   (entry_clk[i])
     );
 
+    logic [WORD_BITS:0] stored;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= {flag[flag_read_pointer], word_data};
+      stored <= {flag[flag_read_pointer], word_data};
     end
+
+    assign entry[i] = stored;
   end
 
   always_ff @(posedge clk) begin
