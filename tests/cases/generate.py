@@ -25,6 +25,7 @@ DOWNDATES = [
     ("set0_dd12", "set0", [12], "the same words whether run in place after a commit or from the active copy"),
     ("set1_dd30", "set1", [30], ""),
     ("set2_dd0", "set2", [0], "the strong chain removed, dd_exp 1 in every group"),
+    ("set1_dd30_5", "set1", [30, 5], "chain 5 removed from the live set1_dd30 after an aborted session"),
 ]
 # Sample streams: name, seed, subcarriers (one symbol); the last 6 subcarriers are at full scale.
 STREAMS = [

@@ -1,0 +1,983 @@
+  // model sets
+  localparam int SET_0 = 3;
+  localparam int SET_1 = 4;
+  localparam int SET_2 = 5;
+  localparam int SET_0_DD5 = 6;
+  localparam int SET_0_DD5_21 = 7;
+  localparam int SET_0_DD12 = 8;
+  localparam int SET_1_DD30 = 9;
+  localparam int SET_2_DD0 = 10;
+  localparam int SET_1_DD30_5 = 11;
+  localparam string CASES = "tests/cases/";
+  localparam int CORRUPT_WORD = GROUPS * 8 + 3;
+
+  task automatic read_model_set(int set, string name, bit with_gram);
+    read_weight_file(set, {CASES, name, "_weights.hex"});
+    if (with_gram) begin
+      read_gram_file(set, {CASES, name, "_gram.hex"});
+    end
+    set_names[set] = name;
+  endtask
+
+  // The bench's own combining is held to the model's on its sample stream.
+  task automatic check_reference(int set, string name);
+    logic [23:0] lanes [4][768];
+    logic [127:0] outputs [96];
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [23:0] buffer [768];
+      if (!file_exists($sformatf("%ssmp0_lane%0d.hex", CASES, lane))) begin
+        fail("model sample stream missing");
+        return;
+      end
+      $readmemh($sformatf("%ssmp0_lane%0d.hex", CASES, lane), buffer);
+      for (int index = 0; index < 768; index++) begin
+        lanes[lane][index] = buffer[index];
+        model_stream[lane][index] = buffer[index];
+      end
+    end
+    if (!file_exists({CASES, "smp0_", name, "_out.hex"})) begin
+      fail("model output stream missing");
+      return;
+    end
+    $readmemh({CASES, "smp0_", name, "_out.hex"}, outputs);
+    for (int subcarrier = 0; subcarrier < 96; subcarrier++) begin
+      logic [767:0] samples;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int chain = 0; chain < 8; chain++) begin
+          samples[24 * (8 * lane + chain) +: 24] = lanes[lane][8 * subcarrier + chain];
+        end
+      end
+      if (expected_word(set, subcarrier / 48, samples) !== outputs[subcarrier]) begin
+        fail($sformatf("bench combining differs from the model for %s at subcarrier %0d", name, subcarrier));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_model_sets();
+    read_model_set(SET_0, "set0", 1);
+    read_model_set(SET_1, "set1", 1);
+    read_model_set(SET_2, "set2", 1);
+    read_model_set(SET_0_DD5, "set0_dd5", 0);
+    read_model_set(SET_0_DD5_21, "set0_dd5_21", 0);
+    read_model_set(SET_0_DD12, "set0_dd12", 0);
+    read_model_set(SET_1_DD30, "set1_dd30", 0);
+    read_model_set(SET_2_DD0, "set2_dd0", 0);
+    read_model_set(SET_1_DD30_5, "set1_dd30_5", 0);
+    check_reference(SET_0, "set0");
+    check_reference(SET_2, "set2");
+    check_reference(SET_0_DD5_21, "set0_dd5_21");
+    check_reference(SET_2_DD0, "set2_dd0");
+    if ($test$plusargs("corrupt")) begin
+      // shows that a wrong expected set fails the run
+      for (int set = SET_0; set <= SET_1_DD30_5; set++) begin
+        weight_sets[set][CORRUPT_WORD] ^= 128'h1;
+      end
+    end
+  endtask
+
+  task automatic random_sets();
+    make_random_set(SET_RANDOM_A);
+    make_random_set(SET_RANDOM_B);
+    make_random_set(SET_RANDOM_C);
+    if ($test$plusargs("corrupt")) begin
+      weight_sets[SET_RANDOM_A][CORRUPT_WORD] ^= 128'h1;
+    end
+  endtask
+
+  // waits until every lane has started `count` symbols since the core reset
+  task automatic wait_symbols_started(int count, int limit);
+    longint start;
+    start = cycle;
+    while (symbols_started_min() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("lanes never started symbol %0d", count - 1));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lane_progress(int lane, int symbol, int subcarrier, int limit);
+    longint start;
+    start = cycle;
+    while (lane_symbols_started[lane] < symbol + 1 || lane_progress[lane] < subcarrier) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail("lane never reached the awaited subcarrier");
+        return;
+      end
+    end
+  endtask
+
+  // a downdate flagged at a tlast, measured from the tlast on the last lane
+  task automatic flagged_downdate(int kind, int chain, int limit, output longint tlast, output longint report,
+                                  output longint done);
+    expect_fault(kind, chain, 40000, report);
+    tlast = last_tlast_cycle();
+    if (ld_ready_history[(report - 1) % 256] || ld_ready_history[report % 256]) begin
+      fail($sformatf("ld_ready high in the clock before or of the downdate start of chain %0d", chain));
+    end
+    expect_done(limit + 6000, done);
+    note($sformatf("chain %0d: start %0d and fault_done %0d clocks after the tlast", chain, report - tlast,
+                   done - tlast));
+    if (done - tlast > limit) begin
+      fail($sformatf("chain %0d corrected %0d clocks after the tlast, bound %0d", chain, done - tlast, limit));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload
+
+  task automatic run_workload();
+    longint tlast;
+    longint report;
+    longint done;
+    int dead;
+    real per_subcarrier;
+    watchdog_cycles = 150000;
+    read_model_sets();
+    start_run(150.0);
+    write_thresholds(THR_DEAD, 12'hFFF);
+    load_set(SET_0);
+
+    // the model's stream, then a full carrier with a dead chain, then one at a sample per clock
+    discard_symbol();
+    queue_model_symbol(FULL_RATE, 0);
+    dead = 12;
+    dead_chains = 32'(1) << dead;
+    queue_symbols(1, CARRIER, BINS, 0);
+    queue_symbols(1, CARRIER, BINS, 600);
+    queue_symbols(1, CARRIER, FULL_RATE, 600);
+    measure_symbol = 3;
+
+    expect_fault(KIND_DEAD, dead, 40000, report);
+    tlast = last_tlast_cycle();
+    watch_ready(report - 1, "from a downdate start until its swap");
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    $display("FIGURE downdate_cycles %0d", done - tlast);
+    if (done - tlast > DOWNDATE_LIMIT) begin
+      fail($sformatf("downdate took %0d clocks from the tlast", done - tlast));
+    end
+    expect_swap(SET_0_DD12, done);
+    wait_output_drained(150000);
+
+    if (swaps_seen != 2 || current_set != SET_0_DD12 || swap_symbol != 3) begin
+      fail($sformatf("corrected set not live from symbol 3 (swaps %0d, last at symbol %0d)", swaps_seen, swap_symbol));
+    end
+    if (output_word_cycles.size() != CARRIER) begin
+      fail($sformatf("%0d words measured in the full-rate symbol", output_word_cycles.size()));
+    end else begin
+      per_subcarrier = real'(output_word_cycles[CARRIER - 100] - output_word_cycles[100]) / real'(CARRIER - 200);
+      $display("FIGURE subcarrier_cycles %0.3f", per_subcarrier);
+    end
+    $display("FIGURE cmacs %0d", NUM_CMAC);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure
+
+  task automatic run_backpressure();
+    watchdog_cycles = 120000;
+    random_sets();
+    start_run(150.0);
+    load_gap_percent = 30;
+    load_set(SET_RANDOM_A);
+    lane_gap_percent = 25;
+    out_ready_percent = 50;
+    queue_symbols(1, 48, RANDOM_GAPS, 0);
+    queue_symbols(4, 96, RANDOM_GAPS, 0);
+    fork
+      begin
+        int regimes [5] = '{50, 5, 90, 100, 30};
+        for (int step = 0; step < 40; step++) begin
+          out_ready_percent = regimes[step % 5];
+          clocks(random_range(200, 1200));
+        end
+        out_ready_percent = 100;
+      end
+    join_none
+    wait_symbols_started(3, 100000);
+    queue_session(SET_RANDOM_B, 1, 0, 0);
+    wait_load_idle(100000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_B, load_commit_cycle);
+    queue_symbols(4, 96, RANDOM_GAPS, 0);
+    queue_symbols(2, 48, BINS, 3);
+    queue_symbols(2, 12, RANDOM_GAPS, 3);
+    wait_output_drained(200000);
+    if (current_set != SET_RANDOM_B) begin
+      fail("second set never went live");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // loads and swaps
+
+  task automatic run_load_swap();
+    int subcarriers;
+    int commits;
+    longint accepted;
+    longint commit;
+    watchdog_cycles = 100000;
+    random_sets();
+    make_random_set(3);
+    start_run(150.0);
+
+    // random beat order with gaps
+    load_gap_percent = 40;
+    queue_session(SET_RANDOM_A, 1, 0, 0);
+    wait_load_idle(20000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_A, load_commit_cycle);
+    load_gap_percent = 0;
+    discard_symbol();
+    queue_symbols(2, 96, FULL_RATE, 0);
+    wait_output_drained(20000);
+    if (current_set != SET_RANDOM_A) begin
+      fail("shuffled session never went live");
+    end
+
+    // from commit to swap the next session waits, with no symbol to swap at
+    queue_session(SET_RANDOM_B, 1, 0, 0);
+    wait_load_idle(20000);
+    commit = load_commit_cycle;
+    commits = load_commits;
+    watch_ready(commit + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_B, commit);
+    accepted = load_accepted;
+    queue_session(SET_RANDOM_C, 0, 0, 0);
+    clocks(3000);
+    if (load_accepted != accepted || load_commits != commits) begin
+      fail("a beat was taken between a commit and its swap");
+    end
+    queue_symbols(2, 96, FULL_RATE, 0);
+    wait_load_idle(20000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_C, load_commit_cycle);
+    queue_symbols(2, 96, FULL_RATE, 0);
+    wait_output_drained(20000);
+    if (current_set != SET_RANDOM_C) begin
+      fail("session sent after a swap never went live");
+    end
+
+    // review R5: ld_last directly before a first sample at one sample per clock, last word in group 0,
+    // with the combiner busy during the session
+    subcarriers = ((2400 * NUM_CMAC / 32) / 12) * 12;
+    queue_session(3, 0, 0, 1);
+    queue_symbols(1, subcarriers, FULL_RATE, 0);
+    commits = load_commits;
+    while (load_commits == commits) begin
+      @(posedge clk);
+    end
+    queue_symbols(3, 96, FULL_RATE, 0);
+    commit = load_commit_cycle;
+    watch_ready(commit + 2, "between a commit and its swap");
+    expect_swap(3, commit);
+    wait_output_drained(40000);
+    note($sformatf("R5: ld_last at %0d, next first sample on every lane at %0d, swap at symbol %0d", commit,
+                   symbol_first_cycle(swap_symbol), swap_symbol));
+    if (current_set != 3) begin
+      fail("session committed before a first sample never went live");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ordering of loads, downdates and swaps
+
+  task automatic run_ordering();
+    longint tlast;
+    longint report;
+    longint done;
+    longint commit;
+    longint accepted;
+    logic [31:0] mask;
+    logic [7:0] status;
+    watchdog_cycles = 160000;
+    read_model_sets();
+    start_run(150.0);
+    write_thresholds(THR_DEAD, 12'hFFF);
+    load_set(SET_0);
+    discard_symbol();
+    queue_symbols(2, 96, BINS, 200);
+
+    // review R2: commit in symbol s and a fault at its tlast; the swap waits for fault_done
+    dead_chains = 32'(1) << 30;
+    queue_symbols(1, 384, BINS, 200);
+    dead_chains = '0;
+    queue_symbols(24, 96, BINS, 200);
+    wait_symbols_started(3, 20000);
+    queue_session(SET_1, 0, 0, 0);
+    wait_load_idle(20000);
+    commit = load_commit_cycle;
+    if (symbols_started_min() != 3) begin
+      fail("commit fell outside the flagged symbol");
+    end
+    watch_ready(commit + 2, "from a commit through its downdate to the swap");
+    flagged_downdate(KIND_DEAD, 30, DOWNDATE_LIMIT, tlast, report, done);
+    expect_swap(SET_1_DD30, done);
+
+    // review R3: a session offered right after fault_done waits for the swap and its guard
+    accepted = load_accepted;
+    queue_session(SET_1, 0, 0, 0);
+    wait_load_idle(40000);
+    commit = load_commit_cycle;
+    if (current_set != SET_1_DD30) begin
+      fail("session taken before the swap after fault_done");
+    end
+    // second review case 1: the re-sent set loses chain 30 again before its swap
+    watch_ready(commit + 2, "from a commit through the re-removal to the swap");
+    expect_fault(KIND_REQUEUED, 30, 2000, report);
+    if (report <= commit) begin
+      fail("re-removal reported before the commit");
+    end
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    note($sformatf("case 1: re-removal done %0d clocks after the commit", done - commit));
+    expect_swap(SET_1_DD30, done);
+    queue_symbols(3, 96, BINS, 200);
+    wait_output_drained(40000);
+    if (swap_symbol == 0 || current_set != SET_1_DD30) begin
+      fail("re-sent set not live with chain 30 removed");
+    end
+
+    // second review case 3 and review R7: a fault in the weight beats aborts the session, with beats
+    // offered in every clock, so also in the clock the downdate is armed
+    ring_write(REG_CONTROL, 8'h01);
+    ring_clocks(33);
+    read_exclusion_mask(mask);
+    if (mask !== '0) begin
+      fail($sformatf("exclusion mask %h after the clear", mask));
+    end
+    dead_chains = 32'(1) << 5;
+    queue_symbols(1, 384, BINS, 200);
+    dead_chains = '0;
+    queue_symbols(24, 96, BINS, 200);
+    wait_lane_progress(0, symbols_started_min(), 384 - 120, 20000);
+    accepted = load_accepted;
+    queue_session(SET_0, 0, 0, 0);
+    expect_fault(KIND_ABORTED, 5, 20000, report);
+    tlast = last_tlast_cycle();
+    note($sformatf("abort reported %0d clocks after the tlast, %0d beats taken", report - tlast,
+                   load_accepted - accepted));
+    flagged_downdate(KIND_DEAD, 5, DOWNDATE_LIMIT, tlast, report, done);
+    watch_ready(report, "from an abort's downdate until its swap");
+    expect_swap(SET_1_DD30_5, done);
+    // the rest of the aborted session is dropped through its ld_last
+    wait_load_idle(60000);
+    clocks(500);
+    expect_no_reports("after the aborted session's ld_last");
+    ring_clocks(33);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail("STATUS does not show the aborted session");
+    end
+    ring_write(REG_CONTROL, 8'h02);
+    ring_clocks(33);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) begin
+      fail("STATUS abort bit not cleared");
+    end
+    queue_symbols(2, 96, BINS, 200);
+    wait_output_drained(40000);
+    if (current_set != SET_1_DD30_5) begin
+      fail("downdate after the abort not live");
+    end
+
+    // the session sent again commits, and chain 5 is removed again before its swap
+    queue_session(SET_0, 0, 0, 0);
+    queue_symbols(26, 96, BINS, 200);
+    wait_load_idle(20000);
+    commit = load_commit_cycle;
+    watch_ready(commit + 2, "from a commit through the re-removal to the swap");
+    expect_fault(KIND_REQUEUED, 5, 2000, report);
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    expect_swap(SET_0_DD5, done);
+    queue_symbols(2, 96, BINS, 200);
+    wait_output_drained(60000);
+    if (current_set != SET_0_DD5) begin
+      fail("re-sent set0 not live with chain 5 removed");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // faults
+
+  task automatic run_faults();
+    longint tlast;
+    longint report;
+    longint done;
+    longint commit;
+    watchdog_cycles = 170000;
+    read_model_sets();
+    start_run(150.0);
+
+    // review R6: core reset released mid-symbol with a threshold that a partial symbol fails
+    write_thresholds(32'd2000000, 12'hFFF);
+    load_set(SET_0);
+    discard_symbol();
+    queue_symbols(4, 96, BINS, 100);
+    wait_lane_progress(0, 2, 70, 20000);
+    core_reset(150.0);
+    queue_symbols(3, 96, BINS, 100);
+    clocks(2000);
+    queue_session(SET_1, 0, 0, 0);
+    wait_load_idle(10000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_1, load_commit_cycle);
+    queue_symbols(2, 96, BINS, 100);
+    wait_output_drained(40000);
+    expect_no_reports("after a core reset released mid-symbol");
+    if (current_set != SET_1) begin
+      fail("set loaded after the core reset not live");
+    end
+
+    // review R7: a fault during the Gram beats waits for ld_last and runs on the committed set
+    write_thresholds(THR_DEAD, 12'hFFF);
+    ring_clocks(33);
+    queue_session(SET_0, 0, 1, 0);
+    dead_chains = 32'(1) << 12;
+    queue_symbols(1, 384, BINS, 100);
+    dead_chains = '0;
+    queue_symbols(26, 96, BINS, 100);
+    wait_lane_progress(0, symbols_started_min(), 384 - 10, 20000);
+    load_go = 1;
+    flagged_downdate(KIND_DEAD, 12, DOWNDATE_LIMIT, tlast, report, done);
+    commit = load_commit_cycle;
+    load_go = 0;
+    note($sformatf("Gram beats: tlast at %0d, commit at %0d, downdate start at %0d", tlast, commit, report));
+    if (report < commit || commit < tlast) begin
+      fail("downdate did not wait for the session's ld_last");
+    end
+    watch_ready(report, "from a downdate start until its swap");
+    expect_swap(SET_0_DD12, done);
+    queue_symbols(2, 96, BINS, 100);
+    wait_output_drained(40000);
+    if (current_set != SET_0_DD12) begin
+      fail("committed set not live with chain 12 removed");
+    end
+
+    // review R8: two chains at one tlast, one after the other, one swap after the second
+    ring_write(REG_CONTROL, 8'h01);
+    ring_clocks(33);
+    load_set(SET_0);
+    queue_symbols(1, 96, BINS, 100);
+    dead_chains = (32'(1) << 5) | (32'(1) << 21);
+    queue_symbols(1, 96, BINS, 100);
+    dead_chains = '0;
+    queue_symbols(46, 96, BINS, 100);
+    flagged_downdate(KIND_DEAD, 5, DOWNDATE_LIMIT, tlast, report, done);
+    watch_ready(report, "from the first downdate until the swap");
+    $display("FIGURE downdate_first_cycles %0d", done - tlast);
+    expect_fault(KIND_DEAD, 21, 2000, report);
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    $display("FIGURE downdate_second_cycles %0d", done - tlast);
+    if (done - tlast > DOWNDATE_SECOND_LIMIT) begin
+      fail($sformatf("second downdate done %0d clocks after the tlast", done - tlast));
+    end
+    expect_swap(SET_0_DD5_21, done);
+    wait_output_drained(60000);
+    if (current_set != SET_0_DD5_21) begin
+      fail("set0 without chains 5 and 21 not live");
+    end
+
+    // second review case 4: the strong chain fails, alpha 0.25
+    ring_write(REG_CONTROL, 8'h01);
+    ring_clocks(33);
+    load_set(SET_2);
+    queue_symbols(1, 96, BINS, 100);
+    dead_chains = 32'(1) << 0;
+    queue_symbols(1, 96, BINS, 100);
+    queue_symbols(24, 96, BINS, 100);
+    dead_chains = '0;
+    flagged_downdate(KIND_DEAD, 0, DOWNDATE_LIMIT, tlast, report, done);
+    expect_swap(SET_2_DD0, done);
+    queue_symbols(2, 96, BINS, 100);
+    wait_output_drained(60000);
+    if (current_set != SET_2_DD0) begin
+      fail("set2 without its strong chain not live");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // register ring
+
+  task automatic run_ring();
+    logic [7:0] value;
+    logic [31:0] mask;
+    longint tlast;
+    longint report;
+    longint done;
+    frame_t frame;
+    frame_t sent [$];
+    logic [6:0] unused [7] = '{7'h02, 7'h03, 7'h0A, 7'h0B, 7'h14, 7'h40, 7'h7F};
+    logic [6:0] read_only [6] = '{REG_ID, REG_VERSION, REG_EXCL_MASK, REG_STATUS, REG_FAULT_COUNT, REG_LAST_FAULT};
+    watchdog_cycles = 80000;
+    read_model_sets();
+    start_run(150.0);
+
+    // reset values
+    ring_expect(REG_ID, 8'h5C, "ID");
+    ring_expect(REG_VERSION, 8'h01, "VERSION");
+    for (int index = 0; index < 4; index++) begin
+      ring_expect(REG_THR_POWER + 7'(index), 8'h00, "THR_POWER");
+      ring_expect(REG_EXCL_MASK + 7'(index), 8'h00, "EXCL_MASK");
+    end
+    ring_expect(REG_THR_CLIP, 8'hFF, "THR_CLIP_LOW");
+    ring_expect(REG_THR_CLIP + 7'd1, 8'h0F, "THR_CLIP_HIGH");
+    ring_expect(REG_CONTROL, 8'h00, "CONTROL");
+    ring_expect(REG_STATUS, 8'h00, "STATUS");
+    ring_expect(REG_FAULT_COUNT, 8'h00, "FAULT_COUNT");
+    ring_expect(REG_LAST_FAULT, 8'h00, "LAST_FAULT");
+    for (int index = 0; index < 7; index++) begin
+      ring_access(1, unused[index], 8'hA5, value);
+      if (value !== 8'h00) begin
+        fail($sformatf("write to unlisted address %h answers %h", unused[index], value));
+      end
+      ring_expect(unused[index], 8'h00, "unlisted");
+    end
+
+    // writes: the response carries the value now held
+    for (int index = 0; index < 4; index++) begin
+      logic [7:0] data;
+      data = 8'(random64());
+      ring_access(1, REG_THR_POWER + 7'(index), data, value);
+      if (value !== data) begin
+        fail($sformatf("THR_POWER byte %0d write answers %h, wrote %h", index, value, data));
+      end
+      ring_expect(REG_THR_POWER + 7'(index), data, "THR_POWER after a write");
+    end
+    ring_access(1, REG_THR_CLIP, 8'h3C, value);
+    ring_expect(REG_THR_CLIP, 8'h3C, "THR_CLIP_LOW after a write");
+    ring_access(1, REG_THR_CLIP + 7'd1, 8'hF5, value);
+    if (value !== 8'h05) begin
+      fail($sformatf("THR_CLIP_HIGH write answers %h, expected 05", value));
+    end
+    ring_expect(REG_THR_CLIP + 7'd1, 8'h05, "THR_CLIP_HIGH after a write");
+    ring_access(1, REG_CONTROL, 8'h00, value);
+    if (value !== 8'h00) begin
+      fail($sformatf("CONTROL write answers %h", value));
+    end
+    for (int index = 0; index < 6; index++) begin
+      logic [7:0] held;
+      ring_read(read_only[index], held);
+      ring_access(1, read_only[index], ~held, value);
+      if (value !== held) begin
+        fail($sformatf("write to read-only %h changed it to %h", read_only[index], value));
+      end
+      ring_expect(read_only[index], held, "read-only after a write");
+    end
+
+    // frames for other nodes and responses pass through in order, with their spacing
+    sent.delete();
+    for (int index = 0; index < 24; index++) begin
+      frame_t command;
+      command.b0 = index % 3 == 2 ? {1'b1, 7'(random64())} : {1'b0, 7'(random_range(1, 127))};
+      command.b1 = 8'(random64());
+      command.b2 = 8'(random64());
+      sent.push_back(command);
+    end
+    fork
+      begin
+        foreach (sent[index]) begin
+          ring_send(sent[index].b0, sent[index].b1, sent[index].b2);
+          if (random_below(2) != 0) begin
+            ring_clocks(random_range(1, 3));
+          end
+        end
+      end
+    join_none
+    foreach (sent[index]) begin
+      frame_t expected;
+      ring_receive(frame, 200);
+      expected = sent[index];
+      if (!sent[index].b0[7]) begin
+        expected.b0 = {1'b0, sent[index].b0[6:0] - 7'd1};
+      end
+      if (frame !== expected) begin
+        fail($sformatf("ring passed %h for %h, expected %h", frame, sent[index], expected));
+      end
+    end
+    // a command for this node among others
+    fork
+      begin
+        ring_send(8'h02, 8'h11, 8'h22);
+        ring_send(8'h00, {1'b0, REG_ID}, 8'h00);
+        ring_send(8'h81, 8'h33, 8'h44);
+      end
+    join_none
+    ring_receive(frame, 64);
+    if (frame !== {8'h01, 8'h11, 8'h22}) begin
+      fail($sformatf("first of three frames came out as %h", frame));
+    end
+    ring_receive(frame, 64);
+    if (frame !== {8'h80, 1'b0, REG_ID, 8'h5C}) begin
+      fail($sformatf("response among other frames came out as %h", frame));
+    end
+    ring_receive(frame, 64);
+    if (frame !== {8'h81, 8'h33, 8'h44}) begin
+      fail($sformatf("third of three frames came out as %h", frame));
+    end
+
+    // cut frames are dropped whole
+    ring_write(REG_THR_POWER, 8'h11);
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= 8'h00;
+    @(posedge ring_clk);
+    ring_in_data <= {1'b1, REG_THR_POWER};
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_clocks(3);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= 8'h00;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_clocks(40);
+    if (ring_received.size() != 0) begin
+      fail("a cut frame was answered");
+      ring_received.delete();
+    end
+    ring_expect(REG_THR_POWER, 8'h11, "THR_POWER after cut frames");
+
+    // during a core reset the ring is served, core values read as reset values and thresholds are kept
+    core_reset_assert();
+    ring_clocks(2);
+    write_thresholds(THR_DEAD, 12'hFFF);
+    ring_clocks(33);
+    ring_expect(REG_STATUS, 8'h02, "STATUS in a core reset");
+    ring_expect(REG_FAULT_COUNT, 8'h00, "FAULT_COUNT in a core reset");
+    ring_expect(REG_LAST_FAULT, 8'h00, "LAST_FAULT in a core reset");
+    ring_expect(REG_EXCL_MASK, 8'h00, "EXCL_MASK in a core reset");
+    core_reset_release();
+    ring_clocks(33);
+    ring_expect(REG_STATUS, 8'h00, "STATUS after a core reset");
+
+    // a downdate: mask, count, last fault and status
+    load_set(SET_0);
+    ring_clocks(33);
+    ring_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) begin
+      fail("STATUS does not show the swap pending after a commit");
+    end
+    discard_symbol();
+    dead_chains = 32'(1) << 12;
+    queue_symbols(1, 96, BINS, 100);
+    dead_chains = '0;
+    queue_symbols(1, 96, BINS, 100);
+    expect_fault(KIND_DEAD, 12, 20000, report);
+    ring_clocks(33);
+    ring_read(REG_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      fail("STATUS does not show the downdate running");
+    end
+    ring_expect(REG_FAULT_COUNT, 8'h01, "FAULT_COUNT");
+    ring_expect(REG_LAST_FAULT, {1'b0, 2'(KIND_DEAD), 5'd12}, "LAST_FAULT");
+    read_exclusion_mask(mask);
+    if (mask !== 32'(1) << 12) begin
+      fail($sformatf("exclusion mask %h, expected chain 12", mask));
+    end
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    expect_swap(SET_0_DD12, done);
+    ring_clocks(33);
+    ring_read(REG_STATUS, value);
+    if (value[2] !== 1'b0 || value[3] !== 1'b1) begin
+      fail($sformatf("STATUS %h after fault_done, before the swap", value));
+    end
+    queue_symbols(2, 96, BINS, 100);
+    wait_output_drained(20000);
+    if (current_set != SET_0_DD12) begin
+      fail("corrected set not live");
+    end
+    ring_clocks(33);
+    ring_expect(REG_STATUS, 8'h00, "STATUS after the swap");
+
+    // clearing the mask: the still dead chain is flagged again
+    ring_access(1, REG_CONTROL, 8'h01, value);
+    ring_clocks(33);
+    read_exclusion_mask(mask);
+    if (mask !== '0) begin
+      fail($sformatf("exclusion mask %h after the clear", mask));
+    end
+    dead_chains = 32'(1) << 12;
+    queue_symbols(1, 96, BINS, 100);
+    dead_chains = '0;
+    expect_fault(KIND_DEAD, 12, 20000, report);
+    ring_clocks(33);
+    ring_expect(REG_FAULT_COUNT, 8'h02, "FAULT_COUNT");
+    wait_output_drained(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // each reset alone in mid-traffic
+
+  // first transfers after a core reset are taken within 16 clocks
+  task automatic check_first_transfers(string where);
+    longint lane_taken;
+    longint load_taken;
+    lane_taken = 0;
+    load_taken = 0;
+    for (int clock = 0; clock < 20; clock++) begin
+      @(posedge clk);
+      #0.1;
+      if (lane_taken == 0 && rx_tready[0] === 1'b1) begin
+        lane_taken = cycle;
+      end
+      if (load_taken == 0 && ld_ready === 1'b1) begin
+        load_taken = cycle;
+      end
+    end
+    if (lane_taken == 0 || lane_taken - core_release_cycle > 17) begin
+      fail($sformatf("lane beat not taken within 16 clocks %s", where));
+    end
+    if (load_taken == 0 || load_taken - core_release_cycle > 17) begin
+      fail($sformatf("load beat not taken within 16 clocks %s", where));
+    end
+  endtask
+
+  // the reset is timed where lane 0 has taken a symbol's tlast and another lane has not
+  task automatic reset_between_lanes();
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      #0.1;
+      if (rx_tvalid[0] === 1'b1 && rx_tlast[0] === 1'b1 && rx_tready[0] === 1'b1
+          && !(rx_tvalid[1] === 1'b1 && rx_tlast[1] === 1'b1)) begin
+        break;
+      end
+      if (cycle - start > 40000) begin
+        fail("lanes never stood apart at a tlast");
+        break;
+      end
+    end
+    @(posedge clk);
+    #0.2;
+    core_reset_assert();
+  endtask
+
+  task automatic run_resets();
+    logic [7:0] value;
+    longint words;
+    longint report;
+    frame_t frame;
+    watchdog_cycles = 90000;
+    random_sets();
+    start_run(150.0);
+    load_set(SET_RANDOM_A);
+    lane_gap_percent = 30;
+    out_ready_percent = 70;
+    discard_symbol();
+    queue_symbols(6, 96, RANDOM_GAPS, 0);
+
+    // core alone with the lanes apart at a tlast (second review case 2); beats wait at every port
+    wait_symbols_started(3, 20000);
+    reset_between_lanes();
+    note($sformatf("core reset with lanes at %0d %0d %0d %0d samples into their symbols", lane_samples_in_symbol[0],
+                   lane_samples_in_symbol[1], lane_samples_in_symbol[2], lane_samples_in_symbol[3]));
+    queue_session(SET_RANDOM_B, 0, 0, 0);
+    ring_clocks(34);
+    ring_expect(REG_STATUS, 8'h02, "STATUS in a core reset");
+    ring_expect(REG_ID, 8'h5C, "ID in a core reset");
+    #50.0;
+    core_reset_release();
+    check_first_transfers("after a core reset");
+    wait_load_idle(10000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_B, load_commit_cycle);
+    queue_symbols(4, 96, RANDOM_GAPS, 0);
+    wait_output_drained(40000);
+    if (current_set != SET_RANDOM_B) begin
+      fail("set loaded after the core reset not live");
+    end
+
+    // ring alone: combining goes on, thresholds return to their reset values
+    write_thresholds(THR_DEAD, 12'hFFF);
+    queue_symbols(8, 96, RANDOM_GAPS, 0);
+    wait_symbols_started(symbols_started_min() + 1, 20000);
+    words = words_checked;
+    fork
+      ring_send(8'h00, {1'b1, REG_THR_POWER}, 8'h77);
+    join_none
+    ring_clocks(2);
+    ring_reset(150.0);
+    // a frame in the first ring cycle after the release is served or dropped whole
+    ring_send(8'h00, {1'b0, REG_ID}, 8'h00);
+    ring_clocks(20);
+    if (ring_received.size() != 0) begin
+      frame = ring_received.pop_front();
+      if (frame !== {8'h80, 1'b0, REG_ID, 8'h5C}) begin
+        fail($sformatf("first frame after the ring reset answered %h", frame));
+      end
+    end
+    ring_clocks(8);
+    ring_expect(REG_THR_POWER + 7'd2, 8'h00, "THR_POWER after the ring reset");
+    if (words_checked - words < 50) begin
+      fail("combining stopped during the ring reset");
+    end
+    // with the reset thresholds back in the core nothing is flagged
+    ring_clocks(33);
+    dead_chains = 32'(1) << 3;
+    queue_symbols(1, 96, RANDOM_GAPS, 0);
+    dead_chains = '0;
+    wait_output_drained(40000);
+    clocks(300);
+    expect_no_reports("after a ring reset");
+
+    // both together, then a lane beat, a load beat and a ring byte in their first cycle
+    queue_symbols(2, 96, FULL_RATE, 0);
+    wait_symbols_started(symbols_started_min() + 1, 20000);
+    core_reset_assert();
+    ring_reset_assert();
+    queue_session(SET_RANDOM_C, 0, 0, 0);
+    #150.0;
+    core_reset_release();
+    ring_reset_release();
+    fork
+      ring_send(8'h00, {1'b0, REG_VERSION}, 8'h00);
+    join_none
+    check_first_transfers("after both resets");
+    ring_clocks(20);
+    if (ring_received.size() != 0) begin
+      frame = ring_received.pop_front();
+      if (frame !== {8'h80, 1'b0, REG_VERSION, 8'h01}) begin
+        fail($sformatf("first frame after both resets answered %h", frame));
+      end
+    end
+    ring_expect(REG_VERSION, 8'h01, "VERSION after both resets");
+    wait_load_idle(10000);
+    watch_ready(load_commit_cycle + 2, "between a commit and its swap");
+    expect_swap(SET_RANDOM_C, load_commit_cycle);
+    queue_symbols(3, 48, FULL_RATE, 0);
+    wait_output_drained(40000);
+    if (current_set != SET_RANDOM_C) begin
+      fail("set loaded after both resets not live");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets at their minimum length
+
+  localparam real RESET_MIN_NS = 100.0;
+
+  // a session that commits with few weight words: outputs stay unchecked
+  task automatic short_session();
+    load_queue.push_back(weight_beat(SET_RANDOM_A, 0, 0, 0));
+    for (int row = 0; row < GRAM_ROWS; row++) begin
+      load_queue.push_back(gram_beat(SET_RANDOM_A, row, row == GRAM_ROWS - 1));
+    end
+    wait_load_idle(5000);
+  endtask
+
+  // The weak chain's power over 12 subcarriers, 24,576 after the shift by 4, sits between the
+  // thresholds 0x4E00 and 0x7500.
+  task automatic observe_threshold(bit high, string where);
+    longint report;
+    weak_chains = 32'(1) << 9;
+    queue_symbols(1, 12, FULL_RATE, 0);
+    weak_chains = '0;
+    wait_lanes_idle(5000);
+    if (high) begin
+      expect_fault(KIND_DEAD, 9, 400, report);
+    end else begin
+      clocks(400);
+    end
+    expect_no_reports(where);
+  endtask
+
+  task automatic recover_core();
+    short_session();
+    queue_symbols(1, 12, FULL_RATE, 0);
+    wait_lanes_idle(5000);
+  endtask
+
+  task automatic reset_point(int kind, int offset, bit high);
+    string where;
+    where = $sformatf("after a %s reset %0d clocks into a threshold transfer",
+                      kind == 0 ? "core" : kind == 1 ? "ring" : "core and ring", offset);
+    core_reset(150.0);
+    clocks(17);
+    recover_core();
+    // the frame's last byte enters at the fourth ring edge
+    fork
+      begin
+        ring_clocks(4);
+        clocks(offset);
+        if (kind != 1) begin
+          core_reset_assert();
+        end
+        if (kind != 0) begin
+          ring_reset_assert();
+        end
+        #(RESET_MIN_NS);
+        if (kind != 1) begin
+          core_reset_release();
+        end
+        if (kind != 0) begin
+          ring_reset_release();
+        end
+      end
+    join_none
+    ring_send(8'h00, {1'b1, REG_THR_POWER + 7'd1}, high ? 8'h75 : 8'h4E);
+    clocks(offset + 120);
+    ring_clocks(10);
+    ring_received.delete();
+    if (kind != 0) begin
+      ring_write(REG_THR_POWER + 7'd1, high ? 8'h75 : 8'h4E);
+    end
+    if (kind != 1) begin
+      clocks(17);
+      recover_core();
+    end
+    ring_expect(REG_THR_POWER + 7'd1, high ? 8'h75 : 8'h4E, where);
+    ring_clocks(33);
+    observe_threshold(high, where);
+  endtask
+
+  task automatic run_reset_length();
+    int step;
+    watchdog_cycles = 200000;
+    random_sets();
+    weak_amplitude = 128;
+
+    // from the random start: ring alone, core alone, then both, each at the minimum length
+    ring_reset(RESET_MIN_NS);
+    ring_clocks(9);
+    ring_expect(REG_ID, 8'h5C, "ID after a minimum ring reset from a random start");
+    core_reset(RESET_MIN_NS);
+    clocks(17);
+    recover_core();
+    both_resets(RESET_MIN_NS);
+    ring_clocks(9);
+    ring_expect(REG_THR_POWER + 7'd1, 8'h00, "THR_POWER after minimum resets");
+    recover_core();
+    observe_threshold(0, "with reset thresholds");
+    ring_write(REG_THR_POWER + 7'd1, 8'h75);
+    ring_clocks(33);
+    observe_threshold(1, "after minimum resets");
+
+    // sweep the reset's start over a ring-to-core threshold transfer
+    step = 6;
+    void'($value$plusargs("sweep_step=%d", step));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 14 * 11; offset += step) begin
+        reset_point(kind, offset, (offset / step) % 2 == 0);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "load_swap": run_load_swap();
+      "ordering": run_ordering();
+      "faults": run_faults();
+      "ring": run_ring();
+      "resets": run_resets();
+      "reset_length": run_reset_length();
+      default: fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  endtask
