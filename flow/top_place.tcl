@@ -15,7 +15,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DF
 global_placement -timing_driven -density 0.65 -skip_io
 
 estimate_parasitics -placement
+
+# The scan controls are constant in functional mode, so port buffering and repair_design would leave
+# their nets to every clock gate and scan flop unbuffered. They are repaired free and then held low again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
