@@ -394,7 +394,7 @@ module ulc_tb;
 
   always @(posedge ring_clk) begin
     if (ring_reset_clocks >= 2 && ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid not low in ring reset");
+      fail($sformatf("ring_out_valid high %0d ring clocks into a ring reset", ring_reset_clocks));
     end
   end
 
@@ -895,11 +895,22 @@ module ulc_tb;
     end
     ready_watch = 0;
     low_until = symbol_first_cycle(symbol) + SWAP_GUARD;
-    foreach (ready_high_cycles[index]) begin
-      if (ready_high_cycles[index] >= ready_watch_from && ready_high_cycles[index] < low_until) begin
-        fail($sformatf("ld_ready high at %0d %s (low from %0d until %0d, swap at symbol %0d)", ready_high_cycles[index],
-                       ready_watch_reason, ready_watch_from, low_until, symbol));
-        break;
+    begin
+      int count;
+      longint first;
+      count = 0;
+      first = 0;
+      foreach (ready_high_cycles[index]) begin
+        if (ready_high_cycles[index] >= ready_watch_from && ready_high_cycles[index] < low_until) begin
+          if (count == 0) begin
+            first = ready_high_cycles[index];
+          end
+          count++;
+        end
+      end
+      if (count != 0) begin
+        fail($sformatf("ld_ready high in %0d clocks from %0d %s (low from %0d until %0d, swap at symbol %0d)", count,
+                       first, ready_watch_reason, ready_watch_from, low_until, symbol));
       end
     end
   endfunction

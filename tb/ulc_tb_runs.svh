@@ -238,18 +238,21 @@
       fail("shuffled session never went live");
     end
 
-    // from commit to swap the next session waits, with no symbol to swap at
-    queue_session(SET_RANDOM_B, 1, 0, 0);
-    wait_load_idle(20000);
-    commit = load_commit_cycle;
+    // from commit to swap the next session waits, offered from the clock after the commit, with no
+    // symbol to swap at
     commits = load_commits;
+    queue_session(SET_RANDOM_B, 1, 0, 0);
+    queue_session(SET_RANDOM_C, 0, 0, 0);
+    while (load_commits == commits) begin
+      @(posedge clk);
+    end
+    commit = load_commit_cycle;
+    accepted = load_accepted;
     watch_ready(commit + 2, "between a commit and its swap");
     expect_swap(SET_RANDOM_B, commit);
-    accepted = load_accepted;
-    queue_session(SET_RANDOM_C, 0, 0, 0);
     clocks(3000);
-    if (load_accepted != accepted || load_commits != commits) begin
-      fail("a beat was taken between a commit and its swap");
+    if (load_accepted - accepted > 1 || load_commits != commits + 1) begin
+      fail($sformatf("%0d beats taken between a commit and its swap", load_accepted - accepted));
     end
     queue_symbols(2, 96, FULL_RATE, 0);
     wait_load_idle(20000);
