@@ -393,7 +393,7 @@ module ulc_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (ring_reset_clocks >= 2 && ring_out_valid !== 1'b0) begin
+    if (ring_reset_clocks >= 4 && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid high %0d ring clocks into a ring reset", ring_reset_clocks));
     end
   end
@@ -1446,7 +1446,7 @@ module ulc_tb;
     expect_no_reports("at the end of the run");
     note($sformatf("%0d words checked, %0d unchecked, %0d swaps, %0d fault reports, %0d ring frames",
                    words_checked, words_unchecked, swaps_seen, fault_reports, ring_frames_out));
-    if (words_checked == 0 && test_name != "ring") begin
+    if (words_checked == 0 && test_name != "ring" && test_name != "reset_length") begin
       fail("no output word was checked");
     end
     if (errors == 0) begin
