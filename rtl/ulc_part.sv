@@ -46,7 +46,8 @@ module ulc_part
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // reset
+  // reset; the valid pin registers clear straight from the pin, so that a transfer
+  // in the first clock with rst_n high is taken once the logic behind leaves reset
   logic rst_n_pin;
   logic rst;
 
@@ -63,7 +64,7 @@ module ulc_part
   logic [2*SAMPLE_BITS-1:0] sample_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
       sample_valid <= smp_valid;
@@ -84,7 +85,7 @@ module ulc_part
   logic                  load_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
       load_valid <= ld_valid;
@@ -119,11 +120,17 @@ module ulc_part
   logic                  update_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_n) begin
       update_valid <= 1'b0;
-      update_start <= 1'b0;
     end else begin
       update_valid <= dd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_start <= 1'b0;
+    end else begin
       update_start <= update_valid;
     end
   end
@@ -152,7 +159,7 @@ module ulc_part
   logic                  readback_read_idle;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_n) begin
       readback_valid <= 1'b0;
     end else begin
       readback_valid <= rb_valid;

@@ -146,50 +146,51 @@ module ulc_part_arbiter
     sram_wdata <= grant[LOAD] ? load_data : update_data;
   end
 
-  // read returns, three clocks after the grant
-  logic       return_valid [3][1:RETURN_STAGES];
-  logic [2:0] return_sram  [3][1:RETURN_STAGES];
-  logic [2:0] read_issued;
-  logic [2:0] read_sram [3];
+  // read returns, three clocks after the grant; one shared access a clock, so one return path serves both aux readers
+  logic       combine_pending [1:RETURN_STAGES];
+  logic [2:0] combine_source  [1:RETURN_STAGES];
+  logic       shared_pending  [1:RETURN_STAGES];
+  logic       shared_owner    [1:RETURN_STAGES];
+  logic [2:0] shared_source   [1:RETURN_STAGES];
+  logic       shared_read;
 
-  assign read_issued[0] = combine_valid;
-  assign read_issued[1] = grant[UPDATE] && !update_write;
-  assign read_issued[2] = grant[READBACK];
-  assign read_sram[0] = combine_sram;
-  assign read_sram[1] = update_sram;
-  assign read_sram[2] = readback_sram;
+  assign shared_read = shared_grant && !shared_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int reader = 0; reader < 3; reader++) begin
-        for (int stage = 1; stage <= RETURN_STAGES; stage++) begin
-          return_valid[reader][stage] <= 1'b0;
-        end
+      for (int stage = 1; stage <= RETURN_STAGES; stage++) begin
+        combine_pending[stage] <= 1'b0;
+        shared_pending[stage] <= 1'b0;
       end
     end else begin
-      for (int reader = 0; reader < 3; reader++) begin
-        return_valid[reader][1] <= read_issued[reader];
-        for (int stage = 2; stage <= RETURN_STAGES; stage++) begin
-          return_valid[reader][stage] <= return_valid[reader][stage-1];
-        end
+      combine_pending[1] <= combine_valid;
+      shared_pending[1] <= shared_read;
+      for (int stage = 2; stage <= RETURN_STAGES; stage++) begin
+        combine_pending[stage] <= combine_pending[stage-1];
+        shared_pending[stage] <= shared_pending[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int reader = 0; reader < 3; reader++) begin
-      return_sram[reader][1] <= read_sram[reader];
-      for (int stage = 2; stage <= RETURN_STAGES; stage++) begin
-        return_sram[reader][stage] <= return_sram[reader][stage-1];
-      end
+    combine_source[1] <= combine_sram;
+    shared_source[1] <= shared_sram;
+    shared_owner[1] <= grant[READBACK];
+    for (int stage = 2; stage <= RETURN_STAGES; stage++) begin
+      combine_source[stage] <= combine_source[stage-1];
+      shared_source[stage] <= shared_source[stage-1];
+      shared_owner[stage] <= shared_owner[stage-1];
     end
   end
 
-  assign combine_return_valid = return_valid[0][RETURN_STAGES];
-  assign update_return_valid = return_valid[1][RETURN_STAGES];
-  assign readback_return_valid = return_valid[2][RETURN_STAGES];
-  assign combine_return_data = sram_rdata[return_sram[0][RETURN_STAGES]*WORD_BITS +: WORD_BITS];
-  assign update_return_data = sram_rdata[return_sram[1][RETURN_STAGES]*WORD_BITS +: WORD_BITS];
-  assign readback_return_data = sram_rdata[return_sram[2][RETURN_STAGES]*WORD_BITS +: WORD_BITS];
+  logic [WORD_BITS-1:0] shared_return_data;
+
+  assign combine_return_valid = combine_pending[RETURN_STAGES];
+  assign combine_return_data = sram_rdata[combine_source[RETURN_STAGES]*WORD_BITS +: WORD_BITS];
+  assign shared_return_data = sram_rdata[shared_source[RETURN_STAGES]*WORD_BITS +: WORD_BITS];
+  assign update_return_valid = shared_pending[RETURN_STAGES] && !shared_owner[RETURN_STAGES];
+  assign readback_return_valid = shared_pending[RETURN_STAGES] && shared_owner[RETURN_STAGES];
+  assign update_return_data = shared_return_data;
+  assign readback_return_data = shared_return_data;
 
 endmodule

@@ -1,4 +1,6 @@
 // Complex multiply-accumulator for one subcarrier of a block
+// The complex product takes three real multiplies: k1 = xr (vr + vi),
+// k2 = vr (xi - xr) and k3 = vi (xr + xi) give re = k1 - k3 and im = k1 + k2.
 // The four layer accumulators form a ring that advances every accumulate clock,
 // so layer l is always added to the sum it left four clocks earlier. After the
 // last chain the ring holds layer 3 at position 0 down to layer 0 at position 3.
@@ -12,31 +14,32 @@ module ulc_part_cmac
   input  logic                          sample_load,
   input  logic [2*SAMPLE_BITS-1:0]      sample,
   input  logic [2*WEIGHT_BITS-1:0]      weight,
+  input  logic [WEIGHT_BITS:0]          weight_sum,
   input  logic                          multiply_enable,
   input  logic                          accumulate_enable,
   input  logic                          accumulate_first,
   output logic [LAYERS*2*ACC_BITS-1:0]  layer_sums
 );
 
-  localparam int PRODUCT_BITS = SAMPLE_BITS + WEIGHT_BITS;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + WEIGHT_BITS + 1;
 
   logic                           sample_clk;
   logic                           product_clk;
   logic                           ring_clk;
   logic signed [SAMPLE_BITS-1:0]  sample_real;
-  logic signed [SAMPLE_BITS-1:0]  sample_imag;
+  logic signed [SAMPLE_BITS:0]    sample_difference;
+  logic signed [SAMPLE_BITS:0]    sample_sum;
   logic signed [WEIGHT_BITS-1:0]  weight_real;
   logic signed [WEIGHT_BITS-1:0]  weight_imag;
-  logic signed [PRODUCT_BITS-1:0] product_rr;
-  logic signed [PRODUCT_BITS-1:0] product_ii;
-  logic signed [PRODUCT_BITS-1:0] product_ri;
-  logic signed [PRODUCT_BITS-1:0] product_ir;
+  logic signed [PRODUCT_BITS-1:0] product_common;
+  logic signed [PRODUCT_BITS-1:0] product_imag;
+  logic signed [PRODUCT_BITS-1:0] product_real;
   logic signed [ACC_BITS-1:0]     ring_real [LAYERS];
   logic signed [ACC_BITS-1:0]     ring_imag [LAYERS];
   logic signed [ACC_BITS-1:0]     base_real;
   logic signed [ACC_BITS-1:0]     base_imag;
 
-  // sample operand
+  // sample operand with its sum and difference
   ulc_clock_gate u_sample_gate (
     .clk    (clk),
     .enable (sample_load),
@@ -46,7 +49,8 @@ module ulc_part_cmac
 
   always_ff @(posedge sample_clk) begin
     sample_real <= sample[SAMPLE_BITS-1:0];
-    sample_imag <= sample[2*SAMPLE_BITS-1:SAMPLE_BITS];
+    sample_difference <= $signed(sample[2*SAMPLE_BITS-1:SAMPLE_BITS]) - $signed(sample[SAMPLE_BITS-1:0]);
+    sample_sum <= $signed(sample[2*SAMPLE_BITS-1:SAMPLE_BITS]) + $signed(sample[SAMPLE_BITS-1:0]);
   end
 
   assign weight_real = weight[WEIGHT_BITS-1:0];
@@ -61,10 +65,9 @@ module ulc_part_cmac
   );
 
   always_ff @(posedge product_clk) begin
-    product_rr <= weight_real * sample_real;
-    product_ii <= weight_imag * sample_imag;
-    product_ri <= weight_real * sample_imag;
-    product_ir <= weight_imag * sample_real;
+    product_common <= $signed(weight_sum) * sample_real;
+    product_imag <= weight_real * sample_difference;
+    product_real <= weight_imag * sample_sum;
   end
 
   // layer ring
@@ -79,8 +82,8 @@ module ulc_part_cmac
   assign base_imag = accumulate_first ? '0 : ring_imag[LAYERS-1];
 
   always_ff @(posedge ring_clk) begin
-    ring_real[0] <= base_real + ACC_BITS'(product_rr) - ACC_BITS'(product_ii);
-    ring_imag[0] <= base_imag + ACC_BITS'(product_ri) + ACC_BITS'(product_ir);
+    ring_real[0] <= base_real + ACC_BITS'(product_common) - ACC_BITS'(product_real);
+    ring_imag[0] <= base_imag + ACC_BITS'(product_common) + ACC_BITS'(product_imag);
     for (int position = 1; position < LAYERS; position++) begin
       ring_real[position] <= ring_real[position-1];
       ring_imag[position] <= ring_imag[position-1];

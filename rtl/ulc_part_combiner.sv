@@ -29,7 +29,8 @@ module ulc_part_combiner
 
   localparam int ACC_BITS = 32;
   localparam int SUM_BITS = LAYERS * 2 * ACC_BITS;
-  localparam int RESULT_BITS = LAYERS * 2 * PSUM_BITS;
+  localparam int KEPT_BITS = PSUM_BITS + 1;
+  localparam int RESULT_BITS = LAYERS * 2 * KEPT_BITS;
   localparam int INDEX_BITS = $clog2(NUM_CMAC);
   localparam int STAGES = 7;
 
@@ -127,6 +128,8 @@ module ulc_part_combiner
   logic [1:0]                 operand_layer;
   logic                       weight_clk;
   logic [2*WEIGHT_BITS-1:0]   weight;
+  logic [WEIGHT_BITS:0]       weight_sum;
+  logic [2*WEIGHT_BITS-1:0]   weight_next;
 
   assign operand_valid = token_valid[4];
   assign operand_layer = token_step[4][1:0];
@@ -140,8 +143,11 @@ module ulc_part_combiner
     .gclk   (weight_clk)
   );
 
+  assign weight_next = word[operand_layer*2*WEIGHT_BITS +: 2*WEIGHT_BITS];
+
   always_ff @(posedge weight_clk) begin
-    weight <= word[operand_layer*2*WEIGHT_BITS +: 2*WEIGHT_BITS];
+    weight <= weight_next;
+    weight_sum <= $signed(weight_next[WEIGHT_BITS-1:0]) + $signed(weight_next[2*WEIGHT_BITS-1:WEIGHT_BITS]);
   end
 
   // multiply-accumulators, one per subcarrier of the block
@@ -154,6 +160,7 @@ module ulc_part_combiner
       .sample_load      (operand_valid && operand_layer == 2'd0),
       .sample           (read_samples[subcarrier*2*SAMPLE_BITS +: 2*SAMPLE_BITS]),
       .weight           (weight),
+      .weight_sum       (weight_sum),
       .multiply_enable  (token_valid[5]),
       .accumulate_enable(token_valid[6]),
       .accumulate_first (token_step[6] < 5'd4),
@@ -161,11 +168,8 @@ module ulc_part_combiner
     );
   end
 
-  // rounded block results; a sum stays below 2^30, so the rounded sum always fits 24 bits
-  function automatic logic [PSUM_BITS-1:0] round_sum(input logic [ACC_BITS-1:0] sum);
-    return sum[ACC_BITS-1-:PSUM_BITS] + PSUM_BITS'(sum[7]);
-  endfunction
-
+  // block results keep bits 31:7; the rounding carry is added at the output. A sum stays
+  // below 2^30 in magnitude, so the rounded sum always fits 24 bits.
   logic                            capture;
   logic                            result_clk;
   logic [NUM_CMAC*RESULT_BITS-1:0] results;
@@ -181,7 +185,7 @@ module ulc_part_combiner
 
   always_ff @(posedge result_clk) begin
     for (int component = 0; component < NUM_CMAC * LAYERS * 2; component++) begin
-      results[component*PSUM_BITS +: PSUM_BITS] <= round_sum(sums[component*ACC_BITS +: ACC_BITS]);
+      results[component*KEPT_BITS +: KEPT_BITS] <= sums[component*ACC_BITS+ACC_BITS-1 -: KEPT_BITS];
     end
   end
 
@@ -210,7 +214,10 @@ module ulc_part_combiner
   for (genvar component = 0; component < LAYERS * 2; component++) begin : g_add
     logic signed [PSUM_BITS:0] total;
 
-    assign total = $signed(out_result[component*PSUM_BITS +: PSUM_BITS]) + $signed(partial_in[component*PSUM_BITS +: PSUM_BITS]);
+    logic [KEPT_BITS-1:0] kept;
+
+    assign kept = out_result[component*KEPT_BITS +: KEPT_BITS];
+    assign total = $signed(kept[KEPT_BITS-1:1]) + $signed(partial_in[component*PSUM_BITS +: PSUM_BITS]) + $signed(KEPT_BITS'({1'b0, kept[0]}));
 
     always_comb begin
       if (total > $signed({2'b00, {(PSUM_BITS-1){1'b1}}})) begin

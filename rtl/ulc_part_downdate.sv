@@ -276,20 +276,25 @@ module ulc_part_downdate
   logic signed [ACC_BITS-1:0] accumulator_imag;
   logic signed [ACC_BITS-1:0] addend;
   logic signed [ACC_BITS-1:0] accumulate_base;
+  logic signed [ACC_BITS-1:0] accumulate_sum;
   logic [3:0]                 accumulate_step;
   logic                       accumulate_clear;
+  logic                       subtract;
 
+  // subtraction as the inverted product plus a carry in, so one adder serves both
   assign accumulate_step = token_step(token[2]);
   assign accumulate_clear = !accumulate_step[0] && (!token_inner(token[2]) || accumulate_step[3:2] == 2'd0);
-  assign addend = accumulate_step[1:0] == 2'd1 ? -ACC_BITS'(product) : ACC_BITS'(product);
+  assign subtract = accumulate_step[1:0] == 2'd1;
+  assign addend = ACC_BITS'(product) ^ {ACC_BITS{subtract}};
   assign accumulate_base = accumulate_clear ? '0 : (accumulate_step[1] ? accumulator_imag : accumulator_real);
+  assign accumulate_sum = accumulate_base + addend + ACC_BITS'(subtract);
 
   always_ff @(posedge clk) begin
     if (token_valid(token[2])) begin
       if (accumulate_step[1]) begin
-        accumulator_imag <= accumulate_base + addend;
+        accumulator_imag <= accumulate_sum;
       end else begin
-        accumulator_real <= accumulate_base + addend;
+        accumulator_real <= accumulate_sum;
       end
     end
   end
@@ -336,9 +341,19 @@ module ulc_part_downdate
     end
   end
 
+  logic [2:0]            previous_chain;
+  logic [3:0]            previous_step;
+  logic [2:0]            previous_field;
+  logic [FIELD_BITS-1:0] previous;
+
+  assign previous_chain = token_chain(token[4]);
+  assign previous_step = token_step(token[4]);
+  assign previous_field = previous_step[3:1];
+
   always_ff @(posedge clk) begin
     if (token_valid(token[4])) begin
       shifted <= rounding >>> shift;
+      previous <= field(buffer[buffer_of(previous_chain)], previous_field);
     end
   end
 
@@ -354,7 +369,7 @@ module ulc_part_downdate
   assign update_valid = token_valid(token[5]) && !token_inner(token[5]) && update_step[0];
   assign update_buffer = buffer_of(update_chain);
   assign update_field = {update_step[3:2], update_step[1]};
-  assign update_value = saturate((ROUND_BITS+1)'($signed(field(buffer[update_buffer], update_field))) + (ROUND_BITS+1)'(shifted));
+  assign update_value = saturate((ROUND_BITS+1)'($signed(previous)) + (ROUND_BITS+1)'(shifted));
 
   // chain progress
   always_ff @(posedge clk) begin
