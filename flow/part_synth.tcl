@@ -19,8 +19,11 @@ set flop_lib $lib_dir/asap7sc7p5t_SEQ_[lindex $::env(SYNTH_VT) 0]_SS_nldm_220123
 # Only DFFHQNx1 may hold state, because SDFHx1 is its scan twin and the floorplan swaps one for the other.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*}
 
-foreach lib [concat $cell_libs $flop_lib] {
+foreach lib $cell_libs {
   read_liberty -lib $lib
+}
+foreach vt $::env(SYNTH_VT) {
+  read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro $::env(SYNTH_MACROS) {
   read_liberty -lib $lib_dir/$macro.lib

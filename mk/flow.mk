@@ -77,5 +77,7 @@ $(PART_DIR)/4_place.odb: $(PART_DIR)/4_place.inputs
 
 part-place: $(PART_DIR)/4_place.odb
 
+# floorplan and scan targets on the placed partition
 part-check-floorplan: $(PART_DIR)/4_place.odb
-	python3 flow/checks/check_floorplan.py --def $(PART_DIR)/4_place.def --settings mk/flow.mk
+	python3 flow/checks/check_floorplan.py --floorplan $(PART_DIR)/2_floorplan.def --placed $(PART_DIR)/4_place.def \
+	  --synchronizers $(PART_DIR)/1_synth.synchronizers --settings mk/flow.mk
