@@ -47,12 +47,16 @@ module ulc_load_router
   logic [LD_ADDR_BITS-1:0] buffer_addr [2];
   logic buffer_last [2];
   logic write_pointer;
+  logic [1:0] slot_open;
   logic read_pointer;
   logic [1:0] count;
 
   logic push;
   logic pop;
   logic [1:0] count_next;
+  logic [1:0] count_kept;
+  logic ready_after_push;
+  logic ready_without_push;
 
   // head of the buffer
   logic [WORD_BITS-1:0] head_data;
@@ -100,14 +104,23 @@ module ulc_load_router
 
   assign dispatch_weight = pop & (session != SESSION_DROP) & ~head_is_gram;
   assign dispatch_gram = pop & (session != SESSION_DROP) & head_is_gram;
-  assign count_next = count + 2'(push) - 2'(pop);
+  assign count_kept = count - 2'(pop);
+  assign count_next = count_kept + 2'(push);
 
-  // port registers
+  // ld_valid arrives late from the port, so it only selects between two precomputed outcomes
+  assign ready_after_push = accept_allow & (count_kept == 2'd0);
+  assign ready_without_push = accept_allow & (count_kept <= 2'd1);
+
+  // Port registers. The slot under the write pointer is free whenever ld_ready is high, so it takes
+  // the port in every such clock and ld_valid moves only the pointer. The enable then comes from a
+  // register and not from the port.
   always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_data[write_pointer] <= ld_data;
-      buffer_addr[write_pointer] <= ld_addr;
-      buffer_last[write_pointer] <= ld_last;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_open[slot]) begin
+        buffer_data[slot] <= ld_data;
+        buffer_addr[slot] <= ld_addr;
+        buffer_last[slot] <= ld_last;
+      end
     end
   end
 
@@ -117,6 +130,7 @@ module ulc_load_router
       read_pointer <= 1'b0;
       count <= 2'd0;
       ld_ready <= 1'b0;
+      slot_open <= 2'b00;
     end else begin
       if (push) begin
         write_pointer <= ~write_pointer;
@@ -125,7 +139,15 @@ module ulc_load_router
         read_pointer <= ~read_pointer;
       end
       count <= count_next;
-      ld_ready <= accept_allow & (count_next <= 2'd1);
+      if (push) begin
+        ld_ready <= ready_after_push;
+        slot_open[0] <= ready_after_push & write_pointer;
+        slot_open[1] <= ready_after_push & ~write_pointer;
+      end else begin
+        ld_ready <= ready_without_push;
+        slot_open[0] <= ready_without_push & ~write_pointer;
+        slot_open[1] <= ready_without_push & write_pointer;
+      end
     end
   end
 
