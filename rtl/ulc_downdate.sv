@@ -121,10 +121,12 @@ module ulc_downdate
   logic [3:0] s1_index;
 
   logic s2_valid;
-  logic signed [24:0] s2_low0;
-  logic signed [23:0] s2_high0;
-  logic signed [24:0] s2_low1;
-  logic signed [23:0] s2_high1;
+  logic signed [15:0] s2_high0;
+  logic signed [15:0] s2_cross0 [2];
+  logic [15:0] s2_low0;
+  logic signed [15:0] s2_high1;
+  logic signed [15:0] s2_cross1 [2];
+  logic [15:0] s2_low1;
   logic s2_negate0;
   logic s2_negate1;
   logic s2_first;
@@ -156,7 +158,7 @@ module ulc_downdate
 
   logic s5_valid;
   logic signed [23:0] s5_rounded;
-  logic signed [15:0] s5_field;
+  logic signed [24:0] s5_difference;
   logic [27:0] s5_alpha;
   logic [1:0] s5_dest;
   logic [3:0] s5_index;
@@ -164,10 +166,10 @@ module ulc_downdate
 
   logic signed [35:0] accumulator;
   logic signed [35:0] accumulator_next;
+  logic signed [35:0] accumulator_base;
   logic signed [32:0] term0;
   logic signed [32:0] term1;
   logic signed [35:0] rounded;
-  logic signed [24:0] gram_difference;
   logic pipeline_busy;
 
   function automatic logic signed [15:0] saturate16(input logic signed [36:0] value);
@@ -379,7 +381,8 @@ module ulc_downdate
     s1_index <= dest_index;
   end
 
-  // Each multiplier takes two clocks: the partial products of the low and high byte of b, then their sum.
+  // Each multiplier takes two clocks: the four products of one byte of a and one byte of b (the
+  // high bytes signed), registered, and then their sum. Each operand bit then drives two of them.
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -391,10 +394,14 @@ module ulc_downdate
   end
 
   always_ff @(posedge clk) begin
-    s2_low0 <= s1_a0 * $signed({1'b0, s1_b0[7:0]});
-    s2_high0 <= s1_a0 * $signed(s1_b0[15:8]);
-    s2_low1 <= s1_a1 * $signed({1'b0, s1_b1[7:0]});
-    s2_high1 <= s1_a1 * $signed(s1_b1[15:8]);
+    s2_high0 <= $signed(s1_a0[15:8]) * $signed(s1_b0[15:8]);
+    s2_cross0[0] <= $signed(s1_a0[15:8]) * $signed({1'b0, s1_b0[7:0]});
+    s2_cross0[1] <= $signed({1'b0, s1_a0[7:0]}) * $signed(s1_b0[15:8]);
+    s2_low0 <= s1_a0[7:0] * s1_b0[7:0];
+    s2_high1 <= $signed(s1_a1[15:8]) * $signed(s1_b1[15:8]);
+    s2_cross1[0] <= $signed(s1_a1[15:8]) * $signed({1'b0, s1_b1[7:0]});
+    s2_cross1[1] <= $signed({1'b0, s1_a1[7:0]}) * $signed(s1_b1[15:8]);
+    s2_low1 <= s1_a1[7:0] * s1_b1[7:0];
     s2_negate0 <= s1_negate0;
     s2_negate1 <= s1_negate1;
     s2_first <= s1_first;
@@ -404,8 +411,8 @@ module ulc_downdate
   end
 
   always_ff @(posedge clk) begin
-    sp_product0 <= (32'(s2_high0) <<< 8) + 32'(s2_low0);
-    sp_product1 <= (32'(s2_high1) <<< 8) + 32'(s2_low1);
+    sp_product0 <= (32'(s2_high0) <<< 16) + (32'(s2_cross0[0]) <<< 8) + (32'(s2_cross0[1]) <<< 8) + 32'(s2_low0);
+    sp_product1 <= (32'(s2_high1) <<< 16) + (32'(s2_cross1[0]) <<< 8) + (32'(s2_cross1[1]) <<< 8) + 32'(s2_low1);
     sp_negate0 <= s2_negate0;
     sp_negate1 <= s2_negate1;
     sp_first <= s2_first;
@@ -414,19 +421,9 @@ module ulc_downdate
     sp_index <= s2_index;
   end
 
-  // product pair
-  always_comb begin
-    if (sp_negate0) begin
-      term0 = -33'(sp_product0);
-    end else begin
-      term0 = 33'(sp_product0);
-    end
-    if (sp_negate1) begin
-      term1 = -33'(sp_product1);
-    end else begin
-      term1 = 33'(sp_product1);
-    end
-  end
+  // product pair, each negation as an inversion and a carry into the one adder
+  assign term0 = 33'(sp_product0) ^ {33{sp_negate0}};
+  assign term1 = 33'(sp_product1) ^ {33{sp_negate1}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -437,21 +434,28 @@ module ulc_downdate
   end
 
   always_ff @(posedge clk) begin
-    s3_pair <= term0 + term1;
+    s3_pair <= term0 + term1 + 33'(sp_negate0) + 33'(sp_negate1);
     s3_first <= sp_first;
     s3_last <= sp_last;
     s3_dest <= sp_dest;
     s3_index <= sp_index;
   end
 
-  // accumulate
+  // The first term of a sum starts from the rounding half of its destination in place of zero, so
+  // the sum leaves already biased and the rounding is only a shift. p gets no bias.
   always_comb begin
-    if (s3_first) begin
-      accumulator_next = 36'(s3_pair);
+    if (!s3_first) begin
+      accumulator_base = accumulator;
+    end else if (s3_dest == DEST_A) begin
+      accumulator_base = 36'sd2048;
+    end else if (s3_dest == DEST_P) begin
+      accumulator_base = 36'sd0;
     end else begin
-      accumulator_next = accumulator + 36'(s3_pair);
+      accumulator_base = 36'sd16384;
     end
   end
+
+  assign accumulator_next = accumulator_base + 36'(s3_pair);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -473,9 +477,9 @@ module ulc_downdate
   // round, or alpha = 1 - p
   always_comb begin
     if (s4_dest == DEST_A) begin
-      rounded = (s4_sum + 36'sd2048) >>> 12;
+      rounded = s4_sum >>> 12;
     end else begin
-      rounded = (s4_sum + 36'sd16384) >>> 15;
+      rounded = s4_sum >>> 15;
     end
   end
 
@@ -492,7 +496,7 @@ module ulc_downdate
 
   always_ff @(posedge clk) begin
     s5_rounded <= rounded[23:0];
-    s5_field <= gram_field[s4_index];
+    s5_difference <= 25'(gram_field[s4_index]) - 25'($signed(rounded[23:0]));
     if (s4_sum < 36'sd0) begin
       s5_alpha <= 28'h8000000;
     end else if (s4_sum > 36'sh7FFE000) begin
@@ -505,8 +509,6 @@ module ulc_downdate
   end
 
   // results
-  assign gram_difference = 25'(s5_field) - 25'(s5_rounded);
-
   always_ff @(posedge clk) begin
     if (s5_valid) begin
       case (s5_dest)
@@ -525,7 +527,7 @@ module ulc_downdate
           end
         end
         DEST_G: begin
-          gram_new[s5_index] <= saturate16(37'(gram_difference));
+          gram_new[s5_index] <= saturate16(37'(s5_difference));
         end
         default: begin
           alpha <= s5_alpha;
@@ -609,11 +611,7 @@ module ulc_downdate
 
         STATE_FETCH: begin
           rb_valid <= 4'd1 << owner;
-          rb_group <= group;
-          rb_chain <= failed_chain[2:0];
-          rb_read_idle <= copy_idle;
           gram_enable <= 1'b1;
-          gram_row <= {group, 1'b0};
           read_pipe[0] <= 1'b1;
           read_second <= 1'b0;
           weight_ready <= 1'b0;
@@ -623,7 +621,6 @@ module ulc_downdate
 
         STATE_FETCH_SECOND: begin
           gram_enable <= 1'b1;
-          gram_row <= {group, 1'b1};
           read_pipe[0] <= 1'b1;
           state <= STATE_WAIT_INPUT;
         end
@@ -686,20 +683,12 @@ module ulc_downdate
         STATE_WRITE: begin
           gram_enable <= 1'b1;
           gram_write <= 1'b1;
-          gram_row <= {group, 1'b0};
-          for (int field = 0; field < 8; field++) begin
-            gram_wdata[16 * field +: 16] <= gram_new[field];
-          end
           state <= STATE_WRITE_SECOND;
         end
 
         STATE_WRITE_SECOND: begin
           gram_enable <= 1'b1;
           gram_write <= 1'b1;
-          gram_row <= {group, 1'b1};
-          for (int field = 0; field < 8; field++) begin
-            gram_wdata[16 * field +: 16] <= gram_new[8 + field];
-          end
           state <= STATE_READY;
         end
 
@@ -730,6 +719,38 @@ module ulc_downdate
         end
       endcase
     end
+  end
+
+  // Readback request and Gram port fields. They matter only with rb_valid or gram_enable, so they
+  // load without the reset and the reset stays off their enables.
+  always_ff @(posedge clk) begin
+    if (state == STATE_FETCH) begin
+      rb_group <= group;
+      rb_chain <= failed_chain[2:0];
+      rb_read_idle <= copy_idle;
+    end
+    case (state)
+      STATE_FETCH: begin
+        gram_row <= {group, 1'b0};
+      end
+      STATE_FETCH_SECOND: begin
+        gram_row <= {group, 1'b1};
+      end
+      STATE_WRITE: begin
+        gram_row <= {group, 1'b0};
+        for (int field = 0; field < 8; field++) begin
+          gram_wdata[16 * field +: 16] <= gram_new[field];
+        end
+      end
+      STATE_WRITE_SECOND: begin
+        gram_row <= {group, 1'b1};
+        for (int field = 0; field < 8; field++) begin
+          gram_wdata[16 * field +: 16] <= gram_new[8 + field];
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
   // broadcast registers
