@@ -105,7 +105,6 @@ module ulc_fault_ctrl
 
   assign accept_allow = (state == STATE_IDLE) & ~start_wanted & ~swap_armed & (guard == 7'd0);
   assign dispatch_allow = ((state == STATE_IDLE) | (state == STATE_ARM)) & ~swap_armed & (guard == 7'd0);
-  assign downdate_running = (state == STATE_START) | (state == STATE_RUN);
   assign status_swap_pending = swap_armed;
 
   // detector flags
@@ -161,6 +160,16 @@ module ulc_fault_ctrl
         excluded <= 32'd0;
         requeue <= 32'd0;
       end
+    end
+  end
+
+  // The Gram port select, decoded one clock ahead of the state it follows (START or RUN), so that
+  // the SRAM input multiplexers switch on a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      downdate_running <= 1'b0;
+    end else begin
+      downdate_running <= arm_end | (state == STATE_START) | ((state == STATE_RUN) & ~downdate_finish);
     end
   end
 
