@@ -5,7 +5,7 @@ package ulc_pkg;
 `ifdef ULC_NUM_CMAC
   localparam int NUM_CMAC = `ULC_NUM_CMAC;
 `else
-  localparam int NUM_CMAC = 4;
+  localparam int NUM_CMAC = 3;
 `endif
   localparam int CHAINS_PER_PART = 8;
   localparam int LAYERS = 4;
