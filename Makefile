@@ -12,7 +12,7 @@ help:
 	@echo "make ci         checks run on every landing (the README's test command)"
 	@echo "make model      reference model self-checks and test vectors"
 	@echo "make sim        top-level testbench, every run"
-	@echo "make sim-cmac3  the testbench with three combining MACs"
+	@echo "make sim-cmac4  the testbench with four combining MACs"
 	@echo "make signoff    every level from RTL to GDS, then the sign-off runs"
 
 # sources, bench, mutants
@@ -20,4 +20,12 @@ ci-function:
 	signoff run signoff/ulc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 	signoff run signoff/ulc_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-part
 
-ci: ci-function sim-cmac3 ci-flow ci-early
+# partition flow through placement, with the floorplan and scan targets
+ci-flow: part-place part-check-floorplan
+
+# constraints and taps, before routing
+ci-early: part-place top-synth
+	signoff run signoff/ulc_part.toml --early build/ulc_part/4_place.odb -j $(SIGNOFF_JOBS)
+	signoff run signoff/ulc_top.toml --early build/ulc_top/1_synth.v -j $(SIGNOFF_JOBS)
+
+ci: ci-function sim-cmac4 ci-flow ci-early

@@ -15,7 +15,7 @@ SIM_RUNS := \
   "+test=ring" \
   "+test=resets" \
   "+test=reset_length +verilator+rand+reset+2 +verilator+seed+7"
-SIM_CMAC3_RUNS := \
+SIM_CMAC4_RUNS := \
   "+test=workload" \
   "+test=backpressure +seed=1"
 
@@ -51,16 +51,16 @@ define sim_runs
 	exit $$failed
 endef
 
-.PHONY: sim sim-cmac3
+.PHONY: sim sim-cmac4
 
 build/sim/obj/ulc_tb: $(SIM_DEPS)
 	$(call sim_build,build/sim,)
 
-build/sim-cmac3/obj/ulc_tb: $(SIM_DEPS)
-	$(call sim_build,build/sim-cmac3,+define+ULC_NUM_CMAC=3)
+build/sim-cmac4/obj/ulc_tb: $(SIM_DEPS)
+	$(call sim_build,build/sim-cmac4,+define+ULC_NUM_CMAC=4)
 
 sim: build/sim/obj/ulc_tb
 	$(call sim_runs,build/sim,$(SIM_RUNS))
 
-sim-cmac3: build/sim-cmac3/obj/ulc_tb
-	$(call sim_runs,build/sim-cmac3,$(SIM_CMAC3_RUNS))
+sim-cmac4: build/sim-cmac4/obj/ulc_tb
+	$(call sim_runs,build/sim-cmac4,$(SIM_CMAC4_RUNS))
