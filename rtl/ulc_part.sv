@@ -166,12 +166,19 @@ module ulc_part
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rb_valid) begin
-      readback_group <= rb_group;
-      readback_chain <= rb_chain;
-      readback_read_idle <= rb_read_idle;
-    end
+  logic readback_clk;
+
+  ulc_clock_gate u_readback_gate (
+    .clk    (clk),
+    .enable (rb_valid),
+    .scan_en(scan_en),
+    .gclk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
+    readback_group <= rb_group;
+    readback_chain <= rb_chain;
+    readback_read_idle <= rb_read_idle;
   end
 
   // partial-sum input

@@ -32,7 +32,7 @@ module ulc_part_combiner
   localparam int KEPT_BITS = PSUM_BITS + 1;
   localparam int RESULT_BITS = LAYERS * 2 * KEPT_BITS;
   localparam int INDEX_BITS = $clog2(NUM_CMAC);
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
 
   // weight read issue
   logic                  issue_active;
@@ -81,7 +81,7 @@ module ulc_part_combiner
   assign request_sram = issue_sram;
   assign request_row = {issue_copy, issue_row};
 
-  // step tokens; stage 4 selects operands, 5 multiplies, 6 accumulates, 7 captures
+  // step tokens; stage 4 selects operands, 5 multiplies, 6 joins the halves, 7 accumulates, 8 captures
   logic       token_valid  [1:STAGES];
   logic [4:0] token_step   [1:STAGES];
   logic       token_buffer [1:STAGES];
@@ -162,8 +162,9 @@ module ulc_part_combiner
       .weight           (weight),
       .weight_sum       (weight_sum),
       .multiply_enable  (token_valid[5]),
-      .accumulate_enable(token_valid[6]),
-      .accumulate_first (token_step[6] < 5'd4),
+      .join_enable      (token_valid[6]),
+      .accumulate_enable(token_valid[7]),
+      .accumulate_first (token_step[7] < 5'd4),
       .layer_sums       (sums[subcarrier*SUM_BITS +: SUM_BITS])
     );
   end

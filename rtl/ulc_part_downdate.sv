@@ -218,7 +218,7 @@ module ulc_part_downdate
   assign factor_field = {step[3:2], step[0] ^ step[1]};
 
   localparam int TOKEN_BITS = 1 + 1 + 4 + 3;
-  localparam int PIPE = 5;
+  localparam int PIPE = 7;
 
   logic [TOKEN_BITS-1:0] token [1:PIPE];
   logic [TOKEN_BITS-1:0] issue_token;
@@ -262,12 +262,34 @@ module ulc_part_downdate
     return value[3:0];
   endfunction
 
-  // product
+  // product in carry-save form, added up a clock later
+  logic [2*FIELD_BITS-1:0]        product_sum;
+  logic [2*FIELD_BITS-1:0]        product_carry;
+  logic [2*FIELD_BITS-1:0]        product_sum_q;
+  logic [2*FIELD_BITS-1:0]        product_carry_q;
   logic signed [2*FIELD_BITS-1:0] product;
+
+  ulc_part_multiplier #(
+    .A_BITS      (FIELD_BITS),
+    .B_BITS      (FIELD_BITS),
+    .PRODUCT_BITS(2 * FIELD_BITS)
+  ) u_multiplier (
+    .a    (operand),
+    .b    (factor),
+    .sum  (product_sum),
+    .carry(product_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (token_valid(token[1])) begin
-      product <= operand * factor;
+      product_sum_q <= product_sum;
+      product_carry_q <= product_carry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_valid(token[2])) begin
+      product <= product_sum_q + product_carry_q;
     end
   end
 
@@ -277,21 +299,30 @@ module ulc_part_downdate
   logic signed [ACC_BITS-1:0] addend;
   logic signed [ACC_BITS-1:0] accumulate_base;
   logic signed [ACC_BITS-1:0] accumulate_sum;
-  logic [3:0]                 accumulate_step;
+  logic [3:0]                 product_step;
   logic                       accumulate_clear;
+  logic                       accumulate_imag;
   logic                       subtract;
 
-  // subtraction as the inverted product plus a carry in, so one adder serves both
-  assign accumulate_step = token_step(token[2]);
-  assign accumulate_clear = !accumulate_step[0] && (!token_inner(token[2]) || accumulate_step[3:2] == 2'd0);
-  assign subtract = accumulate_step[1:0] == 2'd1;
-  assign addend = ACC_BITS'(product) ^ {ACC_BITS{subtract}};
-  assign accumulate_base = accumulate_clear ? '0 : (accumulate_step[1] ? accumulator_imag : accumulator_real);
-  assign accumulate_sum = accumulate_base + addend + ACC_BITS'(subtract);
+  // accumulate controls decoded a clock ahead, beside the product
+  assign product_step = token_step(token[2]);
 
   always_ff @(posedge clk) begin
     if (token_valid(token[2])) begin
-      if (accumulate_step[1]) begin
+      accumulate_clear <= !product_step[0] && (!token_inner(token[2]) || product_step[3:2] == 2'd0);
+      accumulate_imag <= product_step[1];
+      subtract <= product_step[1:0] == 2'd1;
+    end
+  end
+
+  // subtraction as the inverted product plus a carry in, so one adder serves both
+  assign addend = ACC_BITS'(product) ^ {ACC_BITS{subtract}};
+  assign accumulate_base = accumulate_clear ? '0 : (accumulate_imag ? accumulator_imag : accumulator_real);
+  assign accumulate_sum = accumulate_base + addend + ACC_BITS'(subtract);
+
+  always_ff @(posedge clk) begin
+    if (token_valid(token[3])) begin
+      if (accumulate_imag) begin
         accumulator_imag <= accumulate_sum;
       end else begin
         accumulator_real <= accumulate_sum;
@@ -305,10 +336,13 @@ module ulc_part_downdate
   logic       finish_inner;
   logic       finish_chain_odd;
 
-  assign finish_step = token_step(token[3]);
-  assign finish_valid = token_valid(token[3]);
-  assign finish_inner = token_inner(token[3]);
-  assign finish_chain_odd = token_chain(token[3])[0];
+  logic [2:0] finish_chain;
+
+  assign finish_step = token_step(token[4]);
+  assign finish_valid = token_valid(token[4]);
+  assign finish_inner = token_inner(token[4]);
+  assign finish_chain = token_chain(token[4]);
+  assign finish_chain_odd = finish_chain[0];
 
   function automatic logic [FIELD_BITS-1:0] round_inner(input logic signed [ACC_BITS-1:0] value);
     logic signed [ACC_BITS-12:0] rounded;
@@ -346,12 +380,12 @@ module ulc_part_downdate
   logic [2:0]            previous_field;
   logic [FIELD_BITS-1:0] previous;
 
-  assign previous_chain = token_chain(token[4]);
-  assign previous_step = token_step(token[4]);
+  assign previous_chain = token_chain(token[5]);
+  assign previous_step = token_step(token[5]);
   assign previous_field = previous_step[3:1];
 
   always_ff @(posedge clk) begin
-    if (token_valid(token[4])) begin
+    if (token_valid(token[5])) begin
       shifted <= rounding >>> shift;
       previous <= field(buffer[buffer_of(previous_chain)], previous_field);
     end
@@ -364,12 +398,20 @@ module ulc_part_downdate
   logic [2:0]            update_field;
   logic [FIELD_BITS-1:0] update_value;
 
-  assign update_step = token_step(token[5]);
-  assign update_chain = token_chain(token[5]);
-  assign update_valid = token_valid(token[5]) && !token_inner(token[5]) && update_step[0];
+  logic signed [ROUND_BITS:0] total;
+
+  always_ff @(posedge clk) begin
+    if (token_valid(token[6])) begin
+      total <= (ROUND_BITS+1)'($signed(previous)) + (ROUND_BITS+1)'(shifted);
+    end
+  end
+
+  assign update_step = token_step(token[7]);
+  assign update_chain = token_chain(token[7]);
+  assign update_valid = token_valid(token[7]) && !token_inner(token[7]) && update_step[0];
   assign update_buffer = buffer_of(update_chain);
   assign update_field = {update_step[3:2], update_step[1]};
-  assign update_value = saturate((ROUND_BITS+1)'($signed(previous)) + (ROUND_BITS+1)'(shifted));
+  assign update_value = saturate(total);
 
   // chain progress
   always_ff @(posedge clk) begin
