@@ -41,3 +41,7 @@ set_input_delay {*}$outside -max $spine_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $spine_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Scan data is used only while shifting, so its setup into the chains is held by the shift mode's budget.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# The chains' last flops feed scan_out only for the tester, so its setup is held by the shift mode's budget.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -6,9 +6,9 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Scan shift is on in this mode, so every scan flop takes its scan input.
+# Scan shift is on in this mode, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is on in this mode, so clock gates stay open.
+# The tester holds test mode on for the whole of shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/common.tcl

@@ -9,8 +9,18 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# scan chains by location, one for each scan_in port
+source flow/scan.tcl
+stitch_scan_chains [llength [get_ports scan_in*]]
+estimate_parasitics -placement
+
 # slew, capacitance and fanout repair
 repair_design
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# Setup repair resizes, rebuffers and moves cells to faster flavours, SLVT among them.
+repair_timing -setup
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

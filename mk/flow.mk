@@ -5,7 +5,9 @@ PART_DIR := build/$(PART)
 PART_RTL ?= rtl/ulc_pkg.sv rtl/ulc_wram.sv rtl/ulc_clock_gate.sv rtl/ulc_sync.sv rtl/ulc_reset_sync.sv \
   $(sort $(wildcard rtl/ulc_part*.sv))
 PART_PERIOD_PS := 904.2
-PART_VT := LVT RVT
+# Synthesis maps to LVT and RVT. Timing repair may also use SLVT, so the layout holds all three.
+PART_SYNTH_VT := LVT RVT
+PART_VT := LVT RVT SLVT
 PART_MACROS := fakeram_256x128
 PART_UTILIZATION := 0.56
 PART_PLACE_DENSITY := 0.60
@@ -27,8 +29,8 @@ flow_tools = $(shell yosys -V) $(shell openroad -version)
 part_environment = DESIGN=$(PART) TOP=$(PART) OUT_DIR=$(PART_DIR) THREADS=$(THREADS) \
   SYNTH_VT="$(PART_VT)" MACROS="$(PART_MACROS)" SDC=constraints/ulc_part_func.sdc
 
-part_synth_settings = $(PART_PERIOD_PS) $(PART_VT) $(PART_MACROS) $(flow_tools)
-part_floorplan_settings = $(PART_UTILIZATION) $(THREADS) $(flow_tools)
+part_synth_settings = $(PART_PERIOD_PS) $(PART_SYNTH_VT) $(PART_MACROS) $(flow_tools)
+part_floorplan_settings = $(PART_UTILIZATION) $(PART_VT) $(THREADS) $(flow_tools)
 part_place_settings = $(PART_PLACE_DENSITY) $(PART_SIGNAL_LAYERS) $(PART_CLOCK_LAYERS) $(THREADS) $(flow_tools)
 part_sdc = constraints/ulc_part_func.sdc constraints/common.tcl /opt/signoff/sdc.tcl
 
@@ -38,7 +40,7 @@ $(PART_DIR)/1_synth.inputs: FORCE
 
 $(PART_DIR)/1_synth.v: $(PART_DIR)/1_synth.inputs
 	@mkdir -p $(PART_DIR)/logs
-	$(part_environment) PERIOD_PS=$(PART_PERIOD_PS) SYNTH_MACROS="$(PART_MACROS)" RTL_FILES="$(PART_RTL)" \
+	$(part_environment) SYNTH_VT="$(PART_SYNTH_VT)" PERIOD_PS=$(PART_PERIOD_PS) SYNTH_MACROS="$(PART_MACROS)" RTL_FILES="$(PART_RTL)" \
 	  yosys -c flow/part_synth.tcl > $(PART_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(PART_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E "Number of cells|Chip area for top" $(PART_DIR)/synth_stat.txt | tail -2
 
@@ -66,7 +68,7 @@ part-pdn: $(PART_DIR)/3_pdn.odb
 
 # placement, its reports and a picture
 $(PART_DIR)/4_place.inputs: $(PART_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$< flow/place.tcl flow/image.tcl flow/setup.tcl $(part_sdc),$(part_place_settings))
+	$(call content_stamp,$< flow/place.tcl flow/scan.tcl flow/image.tcl flow/setup.tcl $(part_sdc),$(part_place_settings))
 
 $(PART_DIR)/4_place.odb: $(PART_DIR)/4_place.inputs
 	$(part_environment) PLACE_DENSITY=$(PART_PLACE_DENSITY) SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) CLOCK_LAYERS=$(PART_CLOCK_LAYERS) \

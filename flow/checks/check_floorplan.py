@@ -75,18 +75,25 @@ class Def:
             layer = None
             box = None
             location = None
+            layers = set()
             for index, word in enumerate(words):
                 if word == "LAYER":
                     layer = words[index + 1]
+                    layers.add(layer)
                     box = [int(words[index + 3]), int(words[index + 4]), int(words[index + 7]), int(words[index + 8])]
                 if word in ("PLACED", "FIXED", "COVER"):
                     location = (int(words[index + 2]), int(words[index + 3]))
-            self.pins[name] = {"layer": layer, "box": box, "location": location}
+            supply = "USE POWER" in statement or "USE GROUND" in statement
+            self.pins[name] = {"layer": layer, "layers": layers, "box": box, "location": location, "supply": supply}
 
         self.nets = {}
+        self.net_of = {}
         for statement in statements(text, "NETS"):
             words = statement.split()
-            self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            connections = re.findall(r"\( (\S+) (\S+) \)", statement)
+            self.nets[words[1]] = connections
+            for connection in connections:
+                self.net_of[connection] = words[1]
 
         self.special_layers = set(re.findall(r"^\s+(?:\+ ROUTED|NEW) (M\d+|Pad)", text[text.find("SPECIALNETS"):], re.M))
         self.wire_layers = set(re.findall(r"(?:\+ ROUTED|NEW) (M\d+|Pad)", text[text.find("\nNETS"):]))
@@ -109,6 +116,29 @@ def placed_box(entry, sizes, units):
 
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def fanout_through_buffers(design, net, end):
+    """Scan inputs and whether the chain's end pin are reached from a net, through repair buffers."""
+    stages = []
+    reached = False
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in design.nets.get(current, []):
+            if (instance, pin) == end:
+                reached = True
+            elif pin == "SI":
+                stages.append(instance)
+            elif pin == "A" and design.components.get(instance, {}).get("master", "").startswith("BUF"):
+                output = design.net_of.get((instance, "Y"))
+                if output:
+                    pending.append(output)
+    return stages, reached
 
 
 def read_settings(path):
@@ -184,6 +214,11 @@ def check(floorplan, placed, sizes, settings, synchronizers):
     die = placed.die
     width = die[2] - die[0]
     for name, pin in sorted(placed.pins.items()):
+        if pin["supply"]:
+            for layer in pin["layers"]:
+                if layer_index(layer) > layer_index(TOP_LAYER):
+                    failures.append("supply pin %s has a shape on %s, above %s" % (name, layer, TOP_LAYER))
+            continue
         if pin["location"] is None or pin["layer"] is None:
             failures.append("pin %s is not placed" % name)
             continue
@@ -248,6 +283,31 @@ def check(floorplan, placed, sizes, settings, synchronizers):
     if scan == 0:
         failures.append("no scan flops")
     notes.append("%d scan flops, %d synchronizer paths left out" % (scan, len(synchronizers)))
+
+    # chains from scan_in[k] to scan_out[k], through every scan flop once
+    visited = set()
+    chains = sorted(name for name in placed.pins if re.match(r"scan_in\[\d+\]$", name))
+    for port in chains:
+        end = ("PIN", port.replace("scan_in", "scan_out"))
+        net = placed.net_of.get(("PIN", port))
+        length = 0
+        while net is not None:
+            stages, reached = fanout_through_buffers(placed, net, end)
+            if reached:
+                break
+            if len(stages) != 1 or stages[0] in visited:
+                failures.append("chain from %s breaks after %d flops at net %s" % (port, length, net))
+                net = None
+                break
+            visited.add(stages[0])
+            length += 1
+            net = placed.net_of.get((stages[0], "QN"))
+        if net is None and length == 0 and not failures[-1:]:
+            failures.append("chain from %s does not start" % port)
+        if net is not None:
+            notes.append("chain %s: %d flops" % (port, length))
+    if len(visited) != scan:
+        failures.append("the chains pass %d of %d scan flops" % (len(visited), scan))
     return failures, notes
 
 
