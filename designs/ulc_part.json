@@ -8,8 +8,8 @@
     "rtl/ulc_part_cmac.sv",
     "rtl/ulc_part_combiner.sv",
     "rtl/ulc_part_downdate.sv",
-    "rtl/ulc_part_edge.sv",
     "rtl/ulc_part_load_queue.sv",
+    "rtl/ulc_part_multiplier.sv",
     "rtl/ulc_part_readback.sv",
     "rtl/ulc_part_samples.sv",
     "rtl/ulc_part_word_map.sv",
@@ -37,6 +37,7 @@
       "rtl/ulc_detector.sv",
       "rtl/ulc_distribute.sv",
       "rtl/ulc_downdate.sv",
+      "rtl/ulc_edge.sv",
       "rtl/ulc_fault_ctrl.sv",
       "rtl/ulc_final_add.sv",
       "rtl/ulc_gram.sv",

@@ -324,7 +324,7 @@ module ulc_top
 
   // partition edge registers
   for (genvar p = 0; p < 4; p++) begin : g_edge
-    ulc_part_edge u_edge (
+    ulc_edge u_edge (
       .clk              (clk),
       .rst              (core_rst),
       .rst_early        (rst_early),

@@ -1,7 +1,7 @@
 // Spine registers at one partition's edge, both ways
 // Command fields load only with their valid, so the partition sees them held until the next command.
 // The short fields are reset so that no partition control input is unknown after reset.
-module ulc_part_edge
+module ulc_edge
   import ulc_pkg::*;
 (
   input  logic clk,
