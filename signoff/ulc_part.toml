@@ -8,6 +8,34 @@ synth = "build/ulc_part/1_synth.v"
 odb = "build/ulc_part/6_final.odb"
 gds = "build/ulc_part/6_final.gds"
 
+# Partition budgets: the spine keeps 60% of the period for its side of every spine-facing port,
+# and the partial-sum hop splits the period evenly between the two partitions.
+[[timing.port]]
+name = ["ps_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4521]
+output_ns = [0.0, 0.4521]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5425]
+output_ns = [0.0, 0.5425]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ulc_part_func.sdc"]
