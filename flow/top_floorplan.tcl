@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_kit.tcl
+source [file dirname [info script]]/scan.tcl
 
 read_physical
 read_timing SS
@@ -8,6 +9,9 @@ read_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# scan flops first, so the spine is sized with them
+swap_scan_flops scan_en [file rootname $::env(SYNTH_NETLIST)].synchronizers
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

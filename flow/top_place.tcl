@@ -24,6 +24,12 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
+# Setup repair resizes and rebuffers, SLVT among the flavours, since the spine's long
+# vertical wires leave weak drivers with slow edges.
+repair_timing -setup
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -57,6 +57,16 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 synth -top $top -booth -arith_tree -run :fine
 synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Synchronizer instances, by the path in their module's name, so that scan leaves them out
+set handle [open $out/1_synth.synchronizers w]
+foreach module [tee -q -s result.string select -list-mod *] {
+  if {[regexp {^ulc_(?:reset_)?sync\$[^.]+\.(.+)$} $module -> path]} {
+    puts $handle $path
+  }
+}
+close $handle
 
 # flops
 set dont_use_args {}

@@ -5,6 +5,8 @@ TOP_DIR := build/$(TOP)
 ABSTRACT_DIR := build/ulc_part_abstract
 TOP_RTL ?= rtl/ulc_pkg.sv $(filter-out rtl/ulc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_PERIOD_PS := 904.2
+# Synthesis maps to the partition's synthesis flavours; placement repair may use all of TOP_VT.
+TOP_SYNTH_VT := $(PART_SYNTH_VT)
 TOP_VT := $(PART_VT)
 TOP_MACROS := fakeram_256x64
 ABSTRACT_CORNERS := SS TT FF
@@ -42,11 +44,11 @@ top-abstract: $(abstract_views)
 
 # synthesis, the partition and the Gram SRAMs as black boxes
 $(TOP_DIR)/1_synth.inputs: FORCE
-	$(call content_stamp,$(TOP_RTL) flow/top_synth.tcl,$(TOP_PERIOD_PS) $(TOP_MACROS) $(top_settings))
+	$(call content_stamp,$(TOP_RTL) flow/top_synth.tcl,$(TOP_PERIOD_PS) $(TOP_MACROS) $(TOP_SYNTH_VT) $(top_settings))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.inputs
 	@mkdir -p $(TOP_DIR)/logs
-	$(top_environment) TOP=$(TOP) PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_MACROS="$(TOP_MACROS) $(PART_MACROS)" \
+	$(top_environment) SYNTH_VT="$(TOP_SYNTH_VT)" TOP=$(TOP) PERIOD_PS=$(TOP_PERIOD_PS) SYNTH_MACROS="$(TOP_MACROS) $(PART_MACROS)" \
 	  SYNTH_BLACKBOXES=ulc_part RTL_FILES="$(TOP_RTL)" \
 	  yosys -c flow/top_synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1; }
 	@grep "Chip area for top" $(TOP_DIR)/synth_stat.txt | tail -1
