@@ -26,6 +26,34 @@ module ulc_detector
   output logic [31:0] det_sat
 );
 
+  logic pop_valid;
+  logic [3:0][2*SAMPLE_BITS-1:0] pop_data;
+  logic pop_first;
+  logic pop_fresh;
+  logic pop_last;
+  logic [2:0] pop_chain;
+
+  // input stage
+  // The join's sample register also feeds the partitions, so the squarers start from a register of
+  // their own placed beside them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_valid <= 1'b0;
+      pop_first <= 1'b0;
+      pop_last <= 1'b0;
+    end else begin
+      pop_valid <= sample_valid;
+      pop_first <= sample_first;
+      pop_last <= sample_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_data <= sample_data;
+    pop_fresh <= sample_fresh;
+    pop_chain <= sample_chain;
+  end
+
   localparam int SQUARE_BITS = 2 * SAMPLE_BITS - 1;
   localparam int ACC_BITS = 36;
   localparam int CLIP_BITS = 12;
@@ -63,7 +91,7 @@ module ulc_detector
   always_ff @(posedge clk) begin
     if (rst) begin
       seen <= 1'b0;
-    end else if (sample_valid & sample_first) begin
+    end else if (pop_valid & pop_first) begin
       seen <= 1'b1;
     end
   end
@@ -76,8 +104,8 @@ module ulc_detector
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      sum_valid <= sample_valid;
-      sum_last <= sample_valid & sample_last;
+      sum_valid <= pop_valid;
+      sum_last <= pop_valid & pop_last;
     end
   end
 
@@ -88,8 +116,8 @@ module ulc_detector
 
     // one partial product row per magnitude bit, summed as one adder tree
     for (genvar k = 0; k < 2; k++) begin : g_component
-      assign negative[k] = sample_data[l][SAMPLE_BITS*k + SAMPLE_BITS-1];
-      assign magnitude[k] = sample_data[l][SAMPLE_BITS*k +: SAMPLE_BITS-1] ^ {(SAMPLE_BITS-1){negative[k]}};
+      assign negative[k] = pop_data[l][SAMPLE_BITS*k + SAMPLE_BITS-1];
+      assign magnitude[k] = pop_data[l][SAMPLE_BITS*k +: SAMPLE_BITS-1] ^ {(SAMPLE_BITS-1){negative[k]}};
 
       always_comb begin
         square[k] = SQUARE_BITS'({magnitude[k], 1'b1}) & {SQUARE_BITS{negative[k]}};
@@ -106,8 +134,8 @@ module ulc_detector
   end
 
   always_ff @(posedge clk) begin
-    sum_chain <= sample_chain;
-    sum_fresh <= sample_fresh;
+    sum_chain <= pop_chain;
+    sum_fresh <= pop_fresh;
   end
 
   // accumulate into the popped chain
@@ -117,7 +145,7 @@ module ulc_detector
     logic [CLIP_BITS-1:0] clips_read;
 
     always_ff @(posedge clk) begin
-      sum_read[l] <= sample_fresh ? '0 : power[l][sample_chain];
+      sum_read[l] <= pop_fresh ? '0 : power[l][pop_chain];
     end
 
     assign clips_read = sum_fresh ? '0 : clips[l][sum_chain];
