@@ -113,8 +113,8 @@ Both counts keep up with a full carrier. At N = 3 the join runs slower than a re
 lane (one subcarrier in 9 clocks). The lanes are then held back during the symbol and catch up in the 4,512
 clocks of the cyclic prefix and guard bins.
 
-``NUM_CMAC`` is a package parameter in {3, 4}, planned at 4. It is set at the first synthesis to the value
-whose cell count is nearest the estimate of 28,000 cells a partition, and entered here then.
+``NUM_CMAC`` is a package parameter in {3, 4}, planned at 4. It was set at the first synthesis to the value
+whose cell count is nearest the estimate of 28,000 cells a partition, which is 3 (section Size).
 
 Partial sums and the lower feed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,28 +471,41 @@ wrapper, with their test enable on ``scan_en``.
 Size
 ----
 
-The cell counts of each level and the choice of ``NUM_CMAC`` are set at the first synthesis and entered in
-the table below then.
+The first synthesis with the flow's settings (LVT and RVT at the slow corner, hierarchy kept) gave the counts
+below, buffers and ties included. The partition was synthesized at both MAC counts on commit 44a2169 and the
+top on commit d620f6f (runs, record r01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 34 22 22 22
 
    * - Figure
      - Estimate
      - First synthesis
+     - At four MACs
    * - Cells in a partition
      - 28,000
-     - set at the first synthesis
+     - 60,499
+     - 72,406
    * - Cells at the top, partitions aside
      - 17,000
-     - set at the first synthesis
+     - 53,124
+     -
    * - Cells in all, with 22 SRAMs
      - 129,000
-     - set at the first synthesis
+     - 295,120
+     - 342,748
    * - ``NUM_CMAC``
      - 4
-     - set at the first synthesis
+     - 3
+     -
+
+Three MACs bring the partition nearest its estimate, so ``NUM_CMAC`` is 3 and a partition combines one
+subcarrier every 10.67 clocks. Both levels are about twice their estimates. Every ASAP7 flop has only a QN
+output, so each state bit also costs an inverter, and the carry-save multipliers that meet 904.2 ps are
+larger than the estimate allowed for. The partition stays under its limit of 56,000 planned cells
+times 1.5 for a synthesized netlist. The spine, at 50,597 cells without buffers and ties, is just under its
+limit of 34,000 times 1.5, with the downdate front end (15,000) and the detectors (13,000) the largest parts.
 
 Each partition holds five fakeram_256x128 macros of 16.72 x 84 um, 7,022 um2 in all. The spine holds two
 fakeram_256x64 macros of 16.72 x 42 um, 1,404 um2 together. A partition's core area is its cell area and
