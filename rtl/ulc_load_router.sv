@@ -48,6 +48,7 @@ module ulc_load_router
   logic buffer_last [2];
   logic write_pointer;
   logic [1:0] slot_open;
+  logic closing;
   logic read_pointer;
   logic [1:0] count;
 
@@ -107,9 +108,11 @@ module ulc_load_router
   assign count_kept = count - 2'(pop);
   assign count_next = count_kept + 2'(push);
 
-  // ld_valid arrives late from the port, so it only selects between two precomputed outcomes
-  assign ready_after_push = accept_allow & (count_kept == 2'd0);
-  assign ready_without_push = accept_allow & (count_kept <= 2'd1);
+  // ld_valid and ld_last arrive late from the port, so they only select between precomputed outcomes.
+  // From a taken ld_last until that beat leaves the buffer, closing holds ld_ready low, and the
+  // controller's swap state holds it from then on.
+  assign ready_after_push = accept_allow & ~closing & (count_kept == 2'd0);
+  assign ready_without_push = accept_allow & ~closing & (count_kept <= 2'd1);
 
   // Port registers. The slot under the write pointer is free whenever ld_ready is high, so it takes
   // the port in every such clock and ld_valid moves only the pointer. The enable then comes from a
@@ -131,7 +134,13 @@ module ulc_load_router
       count <= 2'd0;
       ld_ready <= 1'b0;
       slot_open <= 2'b00;
+      closing <= 1'b0;
     end else begin
+      if (push && ld_last) begin
+        closing <= 1'b1;
+      end else if (pop && head_last) begin
+        closing <= 1'b0;
+      end
       if (push) begin
         write_pointer <= ~write_pointer;
       end
@@ -139,7 +148,10 @@ module ulc_load_router
         read_pointer <= ~read_pointer;
       end
       count <= count_next;
-      if (push) begin
+      if (push && ld_last) begin
+        ld_ready <= 1'b0;
+        slot_open <= 2'b00;
+      end else if (push) begin
         ld_ready <= ready_after_push;
         slot_open[0] <= ready_after_push & write_pointer;
         slot_open[1] <= ready_after_push & ~write_pointer;
