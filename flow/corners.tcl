@@ -1,0 +1,41 @@
+# Slow and fast corners for the back end. The SRAMs have one typical view, read at both corners
+# and derated 10% by the shared constraints.
+proc read_corner_libraries {} {
+  global lib_dir
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $::env(SYNTH_VT) {
+      foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
+        # The kit ships a second, later SIMPLE RVT FF view: we keep the platform's dated set.
+        if {[string match *_250407.lib* $lib]} continue
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach macro $::env(MACROS) {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}
+
+# Clock wires are estimated on M5, which carries the tree's trunks.
+proc set_back_end_parasitics {} {
+  global kit
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Setup and hold slack at each corner, worst negative slack and total negative slack
+proc report_corner_slack {file} {
+  set lines {}
+  foreach corner {slow fast} {
+    foreach {kind side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+      lappend lines [format "%-5s %-6s wns %8.1f ps  tns %10.1f ps" $corner $kind $worst $total]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+}
