@@ -4,8 +4,8 @@ Shishi-ULC design review
 The plan was reviewed by reading, before any design work, by reviewers who had only the requirements and the plan.
 A second review worked further cases through it, and the changes that the design then made to the plan were
 reviewed in the same way. Each row gives the failing case, its severity, what we did, and the test or run that
-covers it. Test names are runs of the top-level testbench, and the ``NUM_CMAC`` = 3 build runs the same bench on the
-three-MAC design. No requirement was eased.
+covers it. Test names are runs of the top-level testbench. The design uses ``NUM_CMAC`` = 3, and a second build of
+the same bench with ``NUM_CMAC`` = 4 covers the other count. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ three-MAC design. No requirement was eased.
        lost.
      - major
      - The join limits its pops, now by the block schedule (row C1).
-     - The ``NUM_CMAC`` = 3 build
+     - test=workload and test=backpressure, which run at ``NUM_CMAC`` = 3, and the same runs at 4
    * - R10
      - With ``out_tready`` taken through a register, a beat accepted at one edge was shown again and taken twice.
      - critical
@@ -125,14 +125,14 @@ three-MAC design. No requirement was eased.
        11 x 3 = 33 exceeds the limit of 32.05 on clocks times MACs. No tuning could recover it.
      - major, held
      - The block schedule (row C1), which takes 32 / 3 = 10.67 clocks a subcarrier.
-     - The ``NUM_CMAC`` = 3 build, test=workload
+     - test=workload (10.67 clocks a subcarrier at three MACs), and its ``NUM_CMAC`` = 4 build
    * - C1
      - Block schedule. We checked that a double-buffered sample store is enough. With completions 32 clocks apart, block
        b-1 reads its half in clocks C to C+31 and block b+1 writes it no earlier than C+32. The weight bank is read once
        in four clocks, which leaves every SRAM free in three clocks of four for loads and downdates.
      - sound
      - None needed.
-     - test=workload (8 clocks a subcarrier), test=backpressure, the ``NUM_CMAC`` = 3 build
+     - test=workload (10.67 clocks a subcarrier), test=backpressure, and the ``NUM_CMAC`` = 4 build (8 clocks)
    * - C2
      - Swap guard. After a swap the previous symbol's last block still reads the old copy for about 40 clocks, so a load
        or downdate write there would change a block in flight.
