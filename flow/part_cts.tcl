@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/scan_reorder.tcl
 read_corner_libraries
 read_db $out/4_place.odb
 read_sdc $::env(SDC)
@@ -67,6 +68,10 @@ foreach pin $sram_clocks {
   $pin connect $best
   puts [format "cts: [[$pin getInst] getName]/clk on [$best getName], %.1f um from its buffer" [expr {$best_distance / 1000.0}]]
 }
+
+# Chains stitched by location hop between gated subtrees, which cost about 9,400 hold buffers.
+# Grouped by clock leaf they need about 4,200.
+reorder_scan_chains
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

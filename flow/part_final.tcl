@@ -1,0 +1,34 @@
+source flow/setup.tcl
+read_db $out/6_route.odb
+set block [ord::get_db_block]
+
+# Fill every free site, decaps first. Each flavour's implant needs fill of its own flavour.
+set fillers {}
+foreach vt $::env(SYNTH_VT) {
+  set flavour [string map {VT ""} $vt]
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+
+# supplies of every cell, fill included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/reports/6_final.$net.rpt
+}
+
+# final database, DEF and netlist without the physical-only cells
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $out/6_final.v
+report_cell_usage $out/reports/6_final.area.rpt
