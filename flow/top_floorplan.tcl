@@ -129,6 +129,21 @@ foreach {name x y orientation} [list \
   $inst setPlacementStatus FIRM
 }
 
+# The channels stay plain: soft blockages keep the placer's logic out of them, so the spine's cells stay
+# within its strip, while repeaters and port buffers (the ring enters the middle channel at the die's west
+# edge) may still be legalized there. The blockages stop 10.8 um short of the die's edges.
+set edge_room 10.8
+set channel_boxes [list \
+  [list [expr {$west_x + $part_width}] 0 $spine_x0 $die_height] \
+  [list $spine_x1 0 $east_x $die_height] \
+  [list $edge_room [expr {$lower_y + $part_height}] $spine_x0 $upper_y] \
+  [list $spine_x1 [expr {$lower_y + $part_height}] [expr {$die_width - $edge_room}] $upper_y]]
+foreach box $channel_boxes {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}
+
 # Gram SRAMs at mid-height against the spine's east edge, pins facing the spine's logic to the west,
 # one above and one below the channel between the partition pairs.
 set gram_x [expr {floor(($spine_x1 - $gram_width) / $site_width) * $site_width}]
