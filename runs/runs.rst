@@ -1,0 +1,111 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+27 ps setup uncertainty, on placement parasitics and ideal clocks unless the stage says otherwise. Hold before
+the clock tree is shown for completeness and is not judged. Overflow and DRC apply from global and detailed
+routing on. Area is standard-cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ulc_part, 44a2169
+     - synthesis at NUM_CMAC 3 and 4
+     -
+     -
+     -
+     -
+     -
+     - 7,348 and 8,773
+     - r01_first_synthesis
+   * - r02a
+     - ulc_part, before 934a3d9
+     - placement, no setup repair
+     - -174
+     -
+     -
+     -
+     -
+     -
+     - r02_partition_place
+   * - r02b
+     - ulc_part, before 934a3d9
+     - placement with setup repair
+     - -8
+     -
+     -
+     -
+     -
+     -
+     - r02_partition_place
+   * - r02c
+     - ulc_part, 44a2169
+     - placement
+     - +3.1
+     - 0
+     - -9.2
+     -
+     -
+     - 7,882
+     - r02_partition_place
+   * - r03a
+     - ulc_top, first control RTL
+     - placement, stand-in abstract
+     - -258.6
+     - -79,085
+     - +35.7
+     -
+     -
+     -
+     - r03_top_place
+   * - r03b
+     - ulc_top, d620f6f
+     - placement, no setup repair
+     - -122.0
+     -
+     -
+     -
+     -
+     -
+     - r03_top_place
+   * - r03c
+     - ulc_top, d620f6f
+     - placement with setup repair
+     - -35.4
+     - -283.8
+     - +41.4
+     -
+     -
+     -
+     - r03_top_place
+   * - r03d
+     - ulc_top, 6f8fb84
+     - placement
+     - -9.3
+     - -155.5
+     - +42.0
+     -
+     -
+     -
+     - r03_top_place
+   * - r03e
+     - ulc_top, 6f8fb84 and plain channels
+     - placement
+     - -4.0
+     - -16.8
+     - +41.5
+     -
+     -
+     - 8,964
+     - r03_top_place
