@@ -30,8 +30,9 @@ define sim_build
 endef
 
 # $(1) folder, $(2) runs
+# Verilator prints its own report, lines starting with "- ", after the bench's last line.
 define sim_runs
-	@failed=0; \
+	@failed=0; total=0; \
 	printf '%-58s %-5s %8s\n' run result seconds | tee $(1)/summary.txt; \
 	for run in $(2); do \
 	  name=$$(echo "$$run" | sed 's/+verilator+[^ ]*//g; s/^+//; s/ *+/,/g; s/ *$$//'); \
@@ -39,7 +40,8 @@ define sim_runs
 	  $(1)/obj/ulc_tb $$run +period_ns=$(SIM_PERIOD_NS) > $(1)/$$name.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ] \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(1)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' $(1)/$$name.log; then \
 	    result=pass; \
 	  else \
@@ -48,6 +50,7 @@ define sim_runs
 	  printf '%-58s %-5s %8.2f\n' "$$run" $$result $$seconds | tee -a $(1)/summary.txt; \
 	  grep -h '^FIGURE' $(1)/$$name.log | sed 's/^/    /' | tee -a $(1)/summary.txt; \
 	done; \
+	printf '%-58s %-5s %8.2f\n' total "" $$total | tee -a $(1)/summary.txt; \
 	exit $$failed
 endef
 

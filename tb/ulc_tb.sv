@@ -44,6 +44,10 @@ module ulc_tb;
   // clocks and resets
   logic clk;
   logic ring_clk;
+  logic sample_clk;
+  logic bench_clk;
+  logic ring_sample_clk;
+  logic ring_bench_clk;
   logic rst_n;
   logic ring_rst_n;
   real period_ns;
@@ -77,6 +81,18 @@ module ulc_tb;
   logic scan_mode;
   logic [TOP_SCAN_CHAINS-1:0] scan_in;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  // values the bench drives, applied to the ports at the drive point
+  logic [23:0] drive_rx_tdata [4];
+  logic drive_rx_tvalid [4];
+  logic drive_rx_tlast [4];
+  logic [127:0] drive_ld_data;
+  logic [12:0] drive_ld_addr;
+  logic drive_ld_last;
+  logic drive_ld_valid;
+  logic drive_out_tready;
+  logic [7:0] drive_ring_in_data;
+  logic drive_ring_in_valid;
 
   ulc_top dut (
     .clk(clk),
@@ -307,40 +323,82 @@ module ulc_tb;
   // ---------------------------------------------------------------------------
   // clocks
 
+  // Each clock period of the bench has three points. At sample_clk, a quarter period before the DUT's
+  // rising edge, the monitors read every port. At bench_clk, an eighth of a period later, the drivers
+  // and runs act on what the monitors saw. When bench_clk falls, a quarter period after the DUT's edge,
+  // the driven values reach the ports. No port changes at an edge of its clock and no bench process
+  // depends on event order within a time step, in RTL or in a netlist. ring_clk works the same way.
   initial begin
     clk = 1'b0;
+    sample_clk = 1'b0;
+    bench_clk = 1'b0;
+    cycle = 0;
     period_ns = 0.9042;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(period_ns / 4.0);
+      cycle++;
+      sample_clk = 1'b1;
+      #(period_ns / 8.0);
+      bench_clk = 1'b1;
+      #(period_ns / 8.0);
+      clk = 1'b1;
+      #(period_ns / 4.0);
+      sample_clk = 1'b0;
+      bench_clk = 1'b0;
+      #(period_ns / 4.0);
+      clk = 1'b0;
     end
   end
 
   initial begin
     ring_clk = 1'b0;
+    ring_sample_clk = 1'b0;
+    ring_bench_clk = 1'b0;
+    ring_cycle = 0;
     ring_phase_ns = 1.3;
     #(ring_phase_ns);
     forever begin
-      #5.0;
-      ring_clk = ~ring_clk;
+      ring_cycle++;
+      ring_sample_clk = 1'b1;
+      #1.25;
+      ring_bench_clk = 1'b1;
+      #1.25;
+      ring_clk = 1'b1;
+      #2.5;
+      ring_sample_clk = 1'b0;
+      ring_bench_clk = 1'b0;
+      #2.5;
+      ring_clk = 1'b0;
+      #2.5;
     end
   end
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
+  // drive point
+  always @(negedge bench_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_tdata[lane] = drive_rx_tdata[lane];
+      rx_tvalid[lane] = drive_rx_tvalid[lane];
+      rx_tlast[lane] = drive_rx_tlast[lane];
+    end
+    ld_data = drive_ld_data;
+    ld_addr = drive_ld_addr;
+    ld_last = drive_ld_last;
+    ld_valid = drive_ld_valid;
+    out_tready = drive_out_tready;
   end
 
-  always @(posedge ring_clk) begin
-    ring_cycle <= ring_cycle + 1;
+  always @(negedge ring_bench_clk) begin
+    ring_in_data = drive_ring_in_data;
+    ring_in_valid = drive_ring_in_valid;
   end
 
   task automatic clocks(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge bench_clk);
   endtask
 
   task automatic ring_clocks(int count);
-    repeat (count) @(posedge ring_clk);
+    repeat (count) @(posedge ring_bench_clk);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -356,7 +414,7 @@ module ulc_tb;
   int core_resets;
   int ring_resets;
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (!rst_n) begin
       core_reset_clocks <= core_reset_clocks + 1;
     end else begin
@@ -364,7 +422,7 @@ module ulc_tb;
     end
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_sample_clk) begin
     if (!ring_rst_n) begin
       ring_reset_clocks <= ring_reset_clocks + 1;
     end else begin
@@ -373,7 +431,7 @@ module ulc_tb;
   end
 
   // ports quiet in reset
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (core_reset_clocks >= 16) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (rx_tready[lane] !== 1'b0) begin
@@ -392,18 +450,22 @@ module ulc_tb;
     end
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_sample_clk) begin
     if (ring_reset_clocks >= 4 && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid high %0d ring clocks into a ring reset", ring_reset_clocks));
     end
   end
 
+  // Each reset edge lands at the next drive point of its own clock, and a reset lasts at least
+  // length_ns from the edge that asserted it.
   task automatic core_reset_assert();
+    @(negedge bench_clk);
     core_checks_on = 0;
     rst_n = 1'b0;
   endtask
 
   task automatic core_reset_release();
+    @(negedge bench_clk);
     rst_n = 1'b1;
     model_core_reset();
     core_release_cycle = cycle;
@@ -412,11 +474,13 @@ module ulc_tb;
   endtask
 
   task automatic ring_reset_assert();
+    @(negedge ring_bench_clk);
     ring_checks_on = 0;
     ring_rst_n = 1'b0;
   endtask
 
   task automatic ring_reset_release();
+    @(negedge ring_bench_clk);
     ring_rst_n = 1'b1;
     model_ring_reset();
     ring_release_cycle = ring_cycle;
@@ -424,24 +488,31 @@ module ulc_tb;
     ring_checks_on = 1;
   endtask
 
+  task automatic core_reset_hold(real length_ns);
+    repeat ($rtoi($ceil(length_ns / period_ns)) - 1) @(negedge bench_clk);
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset_hold(real length_ns);
+    repeat ($rtoi($ceil(length_ns / 10.0)) - 1) @(negedge ring_bench_clk);
+    ring_reset_release();
+  endtask
+
   task automatic core_reset(real length_ns);
     core_reset_assert();
-    #(length_ns);
-    core_reset_release();
+    core_reset_hold(length_ns);
   endtask
 
   task automatic ring_reset(real length_ns);
     ring_reset_assert();
-    #(length_ns);
-    ring_reset_release();
+    ring_reset_hold(length_ns);
   endtask
 
   task automatic both_resets(real length_ns);
-    core_reset_assert();
-    ring_reset_assert();
-    #(length_ns);
-    core_reset_release();
-    ring_reset_release();
+    fork
+      core_reset(length_ns);
+      ring_reset(length_ns);
+    join
   endtask
 
   // ---------------------------------------------------------------------------
@@ -502,11 +573,11 @@ module ulc_tb;
     forever begin
       while (lane_commands[lane].size() == 0) begin
         lane_busy[lane] = 0;
-        @(posedge clk);
+        @(posedge bench_clk);
       end
       lane_busy[lane] = 1;
       command = lane_commands[lane].pop_front();
-      repeat (command.gap) @(posedge clk);
+      repeat (command.gap) @(posedge bench_clk);
       for (int subcarrier = 0; subcarrier < command.subcarriers; subcarrier++) begin
         lane_progress[lane] = subcarrier;
         for (int chain = 0; chain < 8; chain++) begin
@@ -518,20 +589,20 @@ module ulc_tb;
             idle = random_range(1, 4);
           end
           if (idle != 0) begin
-            rx_tvalid[lane] <= 1'b0;
-            repeat (idle) @(posedge clk);
+            drive_rx_tvalid[lane] <= 1'b0;
+            repeat (idle) @(posedge bench_clk);
           end
-          rx_tdata[lane] <= make_sample(8 * lane + chain, subcarrier, command);
-          rx_tlast[lane] <= (subcarrier == command.subcarriers - 1) && (chain == 7);
-          rx_tvalid[lane] <= 1'b1;
+          drive_rx_tdata[lane] <= make_sample(8 * lane + chain, subcarrier, command);
+          drive_rx_tlast[lane] <= (subcarrier == command.subcarriers - 1) && (chain == 7);
+          drive_rx_tvalid[lane] <= 1'b1;
           do begin
-            @(posedge clk);
+            @(posedge bench_clk);
           end while (rx_tready[lane] !== 1'b1);
           lane_samples_sent++;
         end
       end
-      rx_tvalid[lane] <= 1'b0;
-      rx_tlast[lane] <= 1'b0;
+      drive_rx_tvalid[lane] <= 1'b0;
+      drive_rx_tlast[lane] <= 1'b0;
     end
   endtask
 
@@ -578,9 +649,9 @@ module ulc_tb;
   task automatic wait_lanes_idle(int limit);
     longint start;
     start = cycle;
-    @(posedge clk);
+    @(posedge bench_clk);
     while (!lanes_idle()) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail("lanes did not finish their symbols (stuck rxN_tready?)");
         return;
@@ -690,7 +761,7 @@ module ulc_tb;
     return value;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     old_symbols_history[cycle % 256] = symbols_with_16();
     if (core_checks_on) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -833,9 +904,8 @@ module ulc_tb;
         int armed_set;
         armed_set = new_set;
         while (cycle < point + 31) begin
-          @(posedge clk);
+          @(posedge bench_clk);
         end
-        #0.1;
         if (pending_set == armed_set) begin
           pending_must = symbols_started_max();
         end
@@ -915,7 +985,7 @@ module ulc_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     ld_ready_history[cycle % 256] = ld_ready === 1'b1;
     if (ready_watch && ld_ready === 1'b1 && ready_high_cycles.size() < 100000) begin
       ready_high_cycles.push_back(cycle);
@@ -941,7 +1011,7 @@ module ulc_tb;
   int measure_symbol;
   bit verbose;
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (core_checks_on && rst_n) begin
       if (output_stall_valid) begin
         if (out_tvalid !== 1'b1) begin
@@ -1045,18 +1115,18 @@ module ulc_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (out_tready !== 1'b1) begin
       ready_low_seen = cycle;
     end
-    out_tready <= random_below(100) < out_ready_percent;
+    drive_out_tready <= random_below(100) < out_ready_percent;
   end
 
   task automatic wait_output_drained(int limit);
     longint start;
     start = cycle;
     while (expected_queue.size() != 0 || !lanes_idle()) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("%0d subcarriers never came out", expected_queue.size()));
         return;
@@ -1095,37 +1165,37 @@ module ulc_tb;
       while (load_queue.size() == 0) begin
         load_busy = 0;
         previous_gram = 0;
-        @(posedge clk);
+        @(posedge bench_clk);
       end
       load_busy = 1;
       beat = load_queue.pop_front();
       if (beat.hold) begin
-        ld_valid <= 1'b0;
+        drive_ld_valid <= 1'b0;
         while (!load_go) begin
-          @(posedge clk);
+          @(posedge bench_clk);
         end
       end
       // Gram beats go back to back
       if (!(beat.addr[12] && previous_gram) && random_below(100) < load_gap_percent) begin
-        ld_valid <= 1'b0;
-        repeat (random_range(1, 3)) @(posedge clk);
+        drive_ld_valid <= 1'b0;
+        repeat (random_range(1, 3)) @(posedge bench_clk);
       end
-      ld_addr <= beat.addr;
-      ld_data <= beat.data;
-      ld_last <= beat.last;
-      ld_valid <= 1'b1;
+      drive_ld_addr <= beat.addr;
+      drive_ld_data <= beat.data;
+      drive_ld_last <= beat.last;
+      drive_ld_valid <= 1'b1;
       do begin
-        @(posedge clk);
+        @(posedge bench_clk);
       end while (ld_ready !== 1'b1);
       previous_gram = beat.addr[12];
       if (load_queue.size() == 0) begin
-        ld_valid <= 1'b0;
-        ld_last <= 1'b0;
+        drive_ld_valid <= 1'b0;
+        drive_ld_last <= 1'b0;
       end
     end
   endtask
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (core_checks_on && rst_n) begin
       if (ld_valid === 1'b1 && ld_ready === 1'b1) begin
         load_accepted++;
@@ -1213,9 +1283,9 @@ module ulc_tb;
   task automatic wait_load_idle(int limit);
     longint start;
     start = cycle;
-    @(posedge clk);
+    @(posedge bench_clk);
     while (load_busy || load_queue.size() != 0) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail("load stream stuck (ld_ready low)");
         return;
@@ -1249,7 +1319,7 @@ module ulc_tb;
   longint done_events [$];
   int fault_reports;
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (core_checks_on && rst_n) begin
       if (fault_valid === 1'b1) begin
         fault_event_t event_entry;
@@ -1272,7 +1342,7 @@ module ulc_tb;
     start = cycle;
     at = 0;
     while (fault_events.size() == 0) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("no fault report for chain %0d kind %0d", chain, kind));
         return;
@@ -1294,7 +1364,7 @@ module ulc_tb;
     start = cycle;
     at = 0;
     while (done_events.size() == 0) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail("no fault_done");
         return;
@@ -1330,7 +1400,7 @@ module ulc_tb;
   int ring_frames_out;
 
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_sample_clk) begin
     if (verbose && (ring_out_valid === 1'b1 || ring_in_valid === 1'b1)) begin
       $display("[%0d] ring in %b %h out %b %h", cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
     end
@@ -1355,16 +1425,16 @@ module ulc_tb;
   end
 
   task automatic ring_send(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= b0;
-    @(posedge ring_clk);
-    ring_in_data <= b1;
-    @(posedge ring_clk);
-    ring_in_data <= b2;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'h00;
+    @(posedge ring_bench_clk);
+    drive_ring_in_valid <= 1'b1;
+    drive_ring_in_data <= b0;
+    @(posedge ring_bench_clk);
+    drive_ring_in_data <= b1;
+    @(posedge ring_bench_clk);
+    drive_ring_in_data <= b2;
+    @(posedge ring_bench_clk);
+    drive_ring_in_valid <= 1'b0;
+    drive_ring_in_data <= 8'h00;
   endtask
 
   task automatic ring_receive(output frame_t frame, input int limit);
@@ -1372,7 +1442,7 @@ module ulc_tb;
     waited = 0;
     frame = '0;
     while (ring_received.size() == 0) begin
-      @(posedge ring_clk);
+      @(posedge ring_bench_clk);
       waited++;
       if (waited > limit) begin
         fail("no frame on the ring output");
@@ -1499,7 +1569,7 @@ module ulc_tb;
   // ---------------------------------------------------------------------------
   // watchdog
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d clocks", test_name, watchdog_cycles));
       $display("BENCH FAIL (watchdog)");
@@ -1509,8 +1579,6 @@ module ulc_tb;
 
   initial begin
     errors = 0;
-    cycle = 0;
-    ring_cycle = 0;
     words_checked = 0;
     words_unchecked = 0;
     swaps_seen = 0;
@@ -1554,6 +1622,9 @@ module ulc_tb;
       rx_tdata[lane] = '0;
       rx_tvalid[lane] = 1'b0;
       rx_tlast[lane] = 1'b0;
+      drive_rx_tdata[lane] = '0;
+      drive_rx_tvalid[lane] = 1'b0;
+      drive_rx_tlast[lane] = 1'b0;
       lane_busy[lane] = 0;
       lane_progress[lane] = 0;
       lane_state[lane] = DROPPING;
@@ -1570,6 +1641,14 @@ module ulc_tb;
     ld_valid = 1'b0;
     ring_in_data = 8'h00;
     ring_in_valid = 1'b0;
+    drive_ld_data = '0;
+    drive_ld_addr = '0;
+    drive_ld_last = 1'b0;
+    drive_ld_valid = 1'b0;
+    drive_ring_in_data = 8'h00;
+    drive_ring_in_valid = 1'b0;
+    out_tready = 1'b1;
+    drive_out_tready = 1'b1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;

@@ -90,7 +90,7 @@
     longint start;
     start = cycle;
     while (symbols_started_min() < count) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail($sformatf("lanes never started symbol %0d", count - 1));
         return;
@@ -102,7 +102,7 @@
     longint start;
     start = cycle;
     while (lane_symbols_started[lane] < symbol + 1 || lane_progress[lane] < subcarrier) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - start > limit) begin
         fail("lane never reached the awaited subcarrier");
         return;
@@ -244,7 +244,7 @@
     queue_session(SET_RANDOM_B, 1, 0, 0);
     queue_session(SET_RANDOM_C, 0, 0, 0);
     while (load_commits == commits) begin
-      @(posedge clk);
+      @(posedge bench_clk);
     end
     commit = load_commit_cycle;
     accepted = load_accepted;
@@ -271,7 +271,7 @@
     queue_symbols(1, subcarriers, FULL_RATE, 0);
     commits = load_commits;
     while (load_commits == commits) begin
-      @(posedge clk);
+      @(posedge bench_clk);
     end
     queue_symbols(3, 96, FULL_RATE, 0);
     commit = load_commit_cycle;
@@ -623,18 +623,18 @@
 
     // cut frames are dropped whole
     ring_write(REG_THR_POWER, 8'h11);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= 8'h00;
-    @(posedge ring_clk);
-    ring_in_data <= {1'b1, REG_THR_POWER};
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    @(posedge ring_bench_clk);
+    drive_ring_in_valid <= 1'b1;
+    drive_ring_in_data <= 8'h00;
+    @(posedge ring_bench_clk);
+    drive_ring_in_data <= {1'b1, REG_THR_POWER};
+    @(posedge ring_bench_clk);
+    drive_ring_in_valid <= 1'b0;
     ring_clocks(3);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= 8'h00;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    drive_ring_in_valid <= 1'b1;
+    drive_ring_in_data <= 8'h00;
+    @(posedge ring_bench_clk);
+    drive_ring_in_valid <= 1'b0;
     ring_clocks(40);
     if (ring_received.size() != 0) begin
       fail("a cut frame was answered");
@@ -720,8 +720,7 @@
     lane_taken = 0;
     load_taken = 0;
     for (int clock = 0; clock < 20; clock++) begin
-      @(posedge clk);
-      #0.1;
+      @(posedge bench_clk);
       if (lane_taken == 0 && rx_tready[0] === 1'b1) begin
         lane_taken = cycle;
       end
@@ -742,8 +741,7 @@
     longint start;
     start = cycle;
     forever begin
-      @(posedge clk);
-      #0.1;
+      @(posedge bench_clk);
       if (rx_tvalid[0] === 1'b1 && rx_tlast[0] === 1'b1 && rx_tready[0] === 1'b1
           && !(rx_tvalid[1] === 1'b1 && rx_tlast[1] === 1'b1)) begin
         break;
@@ -753,8 +751,6 @@
         break;
       end
     end
-    @(posedge clk);
-    #0.2;
     core_reset_assert();
   endtask
 
@@ -833,11 +829,14 @@
     ring_reset_assert();
     queue_session(SET_RANDOM_C, 0, 0, 0);
     #150.0;
-    core_reset_release();
-    ring_reset_release();
     fork
-      ring_send(8'h00, {1'b0, REG_VERSION}, 8'h00);
+      core_reset_release();
+      begin
+        ring_reset_release();
+        ring_send(8'h00, {1'b0, REG_VERSION}, 8'h00);
+      end
     join_none
+    wait (rst_n === 1'b1);
     check_first_transfers("after both resets");
     ring_clocks(20);
     if (ring_received.size() != 0) begin
@@ -905,19 +904,14 @@
       begin
         ring_clocks(4);
         clocks(offset);
-        if (kind != 1) begin
-          core_reset_assert();
-        end
-        if (kind != 0) begin
-          ring_reset_assert();
-        end
-        #(RESET_MIN_NS);
-        if (kind != 1) begin
-          core_reset_release();
-        end
-        if (kind != 0) begin
-          ring_reset_release();
-        end
+        fork
+          if (kind != 1) begin
+            core_reset(RESET_MIN_NS);
+          end
+          if (kind != 0) begin
+            ring_reset(RESET_MIN_NS);
+          end
+        join
       end
     join_none
     ring_send(8'h00, {1'b1, REG_THR_POWER + 7'd1}, high ? 8'h75 : 8'h4E);
