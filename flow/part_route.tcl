@@ -1,0 +1,70 @@
+source flow/setup.tcl
+source flow/corners.tcl
+read_corner_libraries
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_back_end_parasitics
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}]
+set reports $out/reports
+file mkdir $reports
+
+# global route
+# Capacity is reduced on every routing layer for the detailed router's pin access and vias.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The router stops at its iteration limit and leaves any overflow in the congestion report, which
+# fails the stage with the database kept for a look at the hot spots.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion.rpt -verbose
+set overflow 0
+if {[file exists $reports/6_route.congestion.rpt]} {
+  set handle [open $reports/6_route.congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "route: $overflow congested global route cells"
+if {$overflow > 0} {
+  write_db $out/6_groute.failed.odb
+  error "route: global route overflows in $overflow places, see $reports/6_route.congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_corner_slack $reports/6_groute.summary.rpt
+
+# incremental repair on global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_route.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack $reports/6_groute_repair.summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/6_groute.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_groute.hold.rpt
+write_db $out/6_groute.odb
+write_guides $out/6_route.guide
+
+# detailed route
+detailed_route -output_drc $reports/6_route.drc.rpt -output_maze $out/6_route.maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $reports/6_route.antenna.rpt
+
+# The stage fails while the router leaves violations, and keeps the database for diagnosis.
+set violations 0
+if {[file exists $reports/6_route.drc.rpt]} {
+  set handle [open $reports/6_route.drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  write_db $out/6_route.failed.odb
+  error "route: detailed routing did not converge, $violations violations in $reports/6_route.drc.rpt"
+}
+
+report_cell_usage $reports/6_route.area.rpt
+save_stage 6_route

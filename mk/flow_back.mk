@@ -1,0 +1,62 @@
+# Partition back end: clock tree, routing and the final layout
+PART_BACK_THREADS ?= 6
+PART_SETUP_MARGIN_PS := 10
+PART_HOLD_MARGIN_PS := 10
+
+.PHONY: part-cts part-route part-final
+
+part_back_environment = $(part_environment) THREADS=$(PART_BACK_THREADS) \
+  SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) CLOCK_LAYERS=$(PART_CLOCK_LAYERS) \
+  SETUP_MARGIN=$(PART_SETUP_MARGIN_PS) HOLD_MARGIN=$(PART_HOLD_MARGIN_PS)
+part_back_settings = $(PART_VT) $(PART_SIGNAL_LAYERS) $(PART_CLOCK_LAYERS) $(PART_SETUP_MARGIN_PS) $(PART_HOLD_MARGIN_PS) \
+  $(PART_BACK_THREADS) $(flow_tools)
+
+# clock tree and timing repair at both corners
+$(PART_DIR)/5_cts.inputs: $(PART_DIR)/4_place.odb FORCE
+	$(call content_stamp,$< flow/part_cts.tcl flow/scan_reorder.tcl flow/corners.tcl flow/setup.tcl $(part_sdc),$(part_back_settings))
+
+$(PART_DIR)/5_cts.odb: $(PART_DIR)/5_cts.inputs
+	@mkdir -p $(PART_DIR)/logs
+	$(part_back_environment) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/part_cts.tcl \
+	  > $(PART_DIR)/logs/5_cts.log 2>&1 || { tail -20 $(PART_DIR)/logs/5_cts.log; exit 1; }
+	@cat $(PART_DIR)/reports/5_cts.summary.rpt $(PART_DIR)/reports/5_cts.area.rpt
+
+part-cts: $(PART_DIR)/5_cts.odb
+
+# global and detailed routing
+PART_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
+part_route_settings = $(part_back_settings) $(PART_LAYER_ADJUSTMENTS)
+
+$(PART_DIR)/6_route.inputs: $(PART_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$< flow/part_route.tcl flow/corners.tcl flow/setup.tcl $(part_sdc),$(part_route_settings))
+
+$(PART_DIR)/6_route.odb: $(PART_DIR)/6_route.inputs
+	$(part_back_environment) LAYER_ADJUSTMENTS="$(PART_LAYER_ADJUSTMENTS)" \
+	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/part_route.tcl \
+	  > $(PART_DIR)/logs/6_route.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.log; exit 1; }
+	@cat $(PART_DIR)/reports/6_route.summary.rpt
+	@grep "violations after detailed routing" $(PART_DIR)/logs/6_route.log
+
+part-route: $(PART_DIR)/6_route.odb
+
+# fill, final views, GDS and a picture
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+part_gds_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+  $(foreach macro,$(PART_MACROS),$(ASAP7)/lef/$(macro).lef)
+part_gds_cells = $(foreach vt,$(PART_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+
+$(PART_DIR)/6_final.inputs: $(PART_DIR)/6_route.odb FORCE
+	$(call content_stamp,$< flow/part_final.tcl flow/part_gds.py flow/image.tcl flow/setup.tcl,$(part_back_settings))
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/6_final.inputs
+	$(part_back_environment) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/part_final.tcl \
+	  > $(PART_DIR)/logs/6_final.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_final.log; exit 1; }
+	# The platform has no layout for the fakeram macros, so they stay black boxes in the GDS.
+	$(PYTHON_EXE) flow/part_gds.py --def $(PART_DIR)/6_final.def --design $(PART) --tech $(ASAP7)/KLayout/asap7.lyt \
+	  --lef $(part_gds_lefs) --gds $(part_gds_cells) --allow-empty 'fakeram.*' --out $(PART_DIR)/6_final.gds \
+	  > $(PART_DIR)/logs/6_final.gds.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_final.gds.log; exit 1; }
+	$(part_back_environment) STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/image.tcl > $(PART_DIR)/logs/6_final.image.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_final.image.log; exit 1; }
+	@cat $(PART_DIR)/reports/6_final.area.rpt
+
+part-final: $(PART_DIR)/6_final.odb
