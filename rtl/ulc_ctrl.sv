@@ -8,6 +8,7 @@ module ulc_ctrl
 (
   input  logic clk,
   input  logic core_rst,
+  input  logic port_rst_n,
   input  logic ring_clk,
   input  logic ring_rst_n,
   input  logic scan_en,
@@ -161,6 +162,7 @@ module ulc_ctrl
   ulc_load_router u_load_router (
     .clk            (clk),
     .rst            (core_rst),
+    .port_rst_n     (port_rst_n),
     .ld_data        (ld_data),
     .ld_addr        (ld_addr),
     .ld_last        (ld_last),
@@ -188,6 +190,7 @@ module ulc_ctrl
   ulc_fault_ctrl u_fault_ctrl (
     .clk                (clk),
     .rst                (core_rst),
+    .port_rst_n         (port_rst_n),
     .det_valid          (det_valid),
     .det_dead           (det_dead),
     .det_sat            (det_sat),

@@ -7,6 +7,7 @@ module ulc_fault_ctrl
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
 
   input  logic det_valid,
   input  logic [31:0] det_dead,
@@ -244,27 +245,35 @@ module ulc_fault_ctrl
     end
   end
 
+  // fault report pulses, off from the moment the core reset is asserted
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      fault_valid <= 1'b0;
+      fault_done <= 1'b0;
+    end else if (rst) begin
+      fault_valid <= 1'b0;
+      fault_done <= 1'b0;
+    end else begin
+      fault_valid <= (arm_end && session_weight) || state == STATE_START;
+      fault_done <= state == STATE_RUN && downdate_finish;
+    end
+  end
+
   // fault report
   always_ff @(posedge clk) begin
     if (rst) begin
-      fault_valid <= 1'b0;
       fault_chain <= 5'd0;
       fault_kind <= 2'd0;
-      fault_done <= 1'b0;
       status_aborted <= 1'b0;
       fault_count <= 8'd0;
       last_fault <= 8'd0;
     end else begin
-      fault_valid <= 1'b0;
-      fault_done <= state == STATE_RUN && downdate_finish;
       if (arm_end && session_weight) begin
-        fault_valid <= 1'b1;
         fault_chain <= selected;
         fault_kind <= KIND_ABORT;
         last_fault <= {1'b0, KIND_ABORT, selected};
       end
       if (state == STATE_START) begin
-        fault_valid <= 1'b1;
         fault_chain <= downdate_chain;
         if (start_kind_requeue) begin
           fault_kind <= KIND_REQUEUE;

@@ -7,6 +7,7 @@ module ulc_lane
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   input  logic [2*SAMPLE_BITS-1:0] tdata,
@@ -73,12 +74,10 @@ module ulc_lane
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      tready <= 1'b0;
     end else if (redo) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      tready <= 1'b1;
     end else begin
       if (keep) begin
         write_pointer <= write_pointer + 2'd1;
@@ -87,6 +86,18 @@ module ulc_lane
         read_pointer <= read_pointer + 2'd1;
       end
       count <= count_next;
+    end
+  end
+
+  // port ready, off from the moment the core reset is asserted
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      tready <= 1'b0;
+    end else if (rst) begin
+      tready <= 1'b0;
+    end else if (redo) begin
+      tready <= 1'b1;
+    end else begin
       tready <= (count_next < 3'(DEPTH));
     end
   end

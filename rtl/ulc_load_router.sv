@@ -7,6 +7,7 @@ module ulc_load_router
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
 
   input  logic [WORD_BITS-1:0] ld_data,
   input  logic [LD_ADDR_BITS-1:0] ld_addr,
@@ -132,7 +133,6 @@ module ulc_load_router
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      ld_ready <= 1'b0;
       slot_open <= 2'b00;
       closing <= 1'b0;
     end else begin
@@ -149,17 +149,29 @@ module ulc_load_router
       end
       count <= count_next;
       if (push && ld_last) begin
-        ld_ready <= 1'b0;
         slot_open <= 2'b00;
       end else if (push) begin
-        ld_ready <= ready_after_push;
         slot_open[0] <= ready_after_push & write_pointer;
         slot_open[1] <= ready_after_push & ~write_pointer;
       end else begin
-        ld_ready <= ready_without_push;
         slot_open[0] <= ready_without_push & ~write_pointer;
         slot_open[1] <= ready_without_push & write_pointer;
       end
+    end
+  end
+
+  // port ready, off from the moment the core reset is asserted
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      ld_ready <= 1'b0;
+    end else if (rst) begin
+      ld_ready <= 1'b0;
+    end else if (push && ld_last) begin
+      ld_ready <= 1'b0;
+    end else if (push) begin
+      ld_ready <= ready_after_push;
+    end else begin
+      ld_ready <= ready_without_push;
     end
   end
 

@@ -11,6 +11,7 @@ module ulc_out_fifo
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   input  logic word_valid,
@@ -105,7 +106,6 @@ module ulc_out_fifo
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
-      out_tvalid <= 1'b0;
       out_tlast <= 1'b0;
       word_left <= 1'b0;
     end else begin
@@ -113,10 +113,18 @@ module ulc_out_fifo
         read_pointer <= read_pointer + (POINTER_BITS+1)'(1);
         out_tlast <= entry[read_pointer[POINTER_BITS-1:0]][WORD_BITS];
       end
-      if (load) begin
-        out_tvalid <= not_empty;
-      end
       word_left <= out_tvalid & out_tready;
+    end
+  end
+
+  // port valid, off from the moment the core reset is asserted
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      out_tvalid <= 1'b0;
+    end else if (rst) begin
+      out_tvalid <= 1'b0;
+    end else if (load) begin
+      out_tvalid <= not_empty;
     end
   end
 

@@ -3,11 +3,16 @@
 module ulc_reset_pipe (
   input  logic clk,
   input  logic rst_n,
+  output logic port_rst_n,
   output logic rst_early,
   output logic core_rst
 );
 
   logic released;
+
+  // The port handshake registers clear as soon as rst_n falls, from the synchronizer's
+  // asynchronous assertion, because the synchronous reset reaches them two clocks later.
+  assign port_rst_n = released;
 
   ulc_reset_sync u_sync (
     .clk        (clk),

@@ -62,6 +62,7 @@ module ulc_top
 
   logic rst_early;
   logic core_rst;
+  logic port_rst_n;
 
   logic [3:0][2*SAMPLE_BITS-1:0] rx_tdata;
   logic [3:0] rx_tvalid;
@@ -159,8 +160,9 @@ module ulc_top
   // core reset
   ulc_reset_pipe u_reset (
     .clk      (clk),
-    .rst_n    (rst_n),
-    .rst_early(rst_early),
+    .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
+    .rst_early (rst_early),
     .core_rst (core_rst)
   );
 
@@ -174,6 +176,7 @@ module ulc_top
     ulc_lane u_lane (
       .clk       (clk),
       .rst       (core_rst),
+      .port_rst_n(port_rst_n),
       .scan_en   (scan_en),
       .tdata     (rx_tdata[i]),
       .tvalid    (rx_tvalid[i]),
@@ -260,6 +263,7 @@ module ulc_top
   ) u_out_fifo (
     .clk       (clk),
     .rst       (core_rst),
+    .port_rst_n (port_rst_n),
     .scan_en   (scan_en),
     .word_valid(word_valid),
     .word_data (word_data),
@@ -276,6 +280,7 @@ module ulc_top
   ulc_ctrl u_ctrl (
     .clk            (clk),
     .core_rst       (core_rst),
+    .port_rst_n       (port_rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .scan_en        (scan_en),

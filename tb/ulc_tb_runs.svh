@@ -810,8 +810,10 @@
     end
     ring_clocks(8);
     ring_expect(REG_THR_POWER + 7'd2, 8'h00, "THR_POWER after the ring reset");
-    if (words_checked - words < 50) begin
-      fail("combining stopped during the ring reset");
+    // Credits bound what can leave after the lanes stop: at most 16 FIFO entries and the output register,
+    // since a subcarrier takes its credit when popped. More words than that show combining went on.
+    if (words_checked - words < 24) begin
+      fail($sformatf("combining stopped during the ring reset (%0d words)", words_checked - words));
     end
     // with the reset thresholds back in the core nothing is flagged
     ring_clocks(33);
