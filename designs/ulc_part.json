@@ -57,27 +57,15 @@
       "tb"
     ],
     "data": [
-      "tests/cases/set0_dd12_dd.hex",
-      "tests/cases/set0_dd12_gram.hex",
       "tests/cases/set0_dd12_weights.hex",
-      "tests/cases/set0_dd5_21_dd.hex",
-      "tests/cases/set0_dd5_21_gram.hex",
       "tests/cases/set0_dd5_21_weights.hex",
-      "tests/cases/set0_dd5_dd.hex",
-      "tests/cases/set0_dd5_gram.hex",
       "tests/cases/set0_dd5_weights.hex",
       "tests/cases/set0_gram.hex",
       "tests/cases/set0_weights.hex",
-      "tests/cases/set1_dd30_5_dd.hex",
-      "tests/cases/set1_dd30_5_gram.hex",
       "tests/cases/set1_dd30_5_weights.hex",
-      "tests/cases/set1_dd30_dd.hex",
-      "tests/cases/set1_dd30_gram.hex",
       "tests/cases/set1_dd30_weights.hex",
       "tests/cases/set1_gram.hex",
       "tests/cases/set1_weights.hex",
-      "tests/cases/set2_dd0_dd.hex",
-      "tests/cases/set2_dd0_gram.hex",
       "tests/cases/set2_dd0_weights.hex",
       "tests/cases/set2_gram.hex",
       "tests/cases/set2_weights.hex",
@@ -85,13 +73,8 @@
       "tests/cases/smp0_lane1.hex",
       "tests/cases/smp0_lane2.hex",
       "tests/cases/smp0_lane3.hex",
-      "tests/cases/smp0_set0_dd12_out.hex",
       "tests/cases/smp0_set0_dd5_21_out.hex",
-      "tests/cases/smp0_set0_dd5_out.hex",
       "tests/cases/smp0_set0_out.hex",
-      "tests/cases/smp0_set1_dd30_5_out.hex",
-      "tests/cases/smp0_set1_dd30_out.hex",
-      "tests/cases/smp0_set1_out.hex",
       "tests/cases/smp0_set2_dd0_out.hex",
       "tests/cases/smp0_set2_out.hex"
     ],

@@ -544,8 +544,9 @@ Resets
 Both resets are asserted asynchronously and may be released at any time. 100 ns is 110 ``clk`` periods and 10
 ``ring_clk`` periods, and both clocks run during a reset. The resets may be applied alone, together or overlapping.
 
-During a core reset, and until at most 16 clocks after ``rst_n`` rises, ``rxN_tready`` and ``ld_ready`` are low,
-and ``out_tvalid``, ``fault_valid`` and ``fault_done`` are low. A transfer offered in the first clock after the reset
+From the moment ``rst_n`` falls, and until at most 16 clocks after it rises, ``rxN_tready`` and ``ld_ready`` are
+low, and ``out_tvalid``, ``fault_valid`` and ``fault_done`` are low. These registers clear asynchronously from the
+reset synchronizer, so no transfer completes at an edge after ``rst_n`` has fallen. A transfer offered in the first clock after the reset
 is taken once the ready rises. After the reset the lanes align as in section Alignment after a core reset, and no
 downdate starts until a session has been committed.
 

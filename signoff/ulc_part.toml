@@ -48,6 +48,11 @@ sdc = ["constraints/ulc_part_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the spine's Gram SRAMs, for the top-level bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
