@@ -109,3 +109,13 @@ routing on. Area is standard-cell area without SRAMs.
      -
      - 8,964
      - r03_top_place
+   * - r04
+     - ulc_part, 44a2169
+     - clock tree, global route overflow
+     - +6.8 (FF hold +2.6)
+     - 0
+     - +21.7
+     - 24,392
+     -
+     -
+     - r04_partition_cts_route
