@@ -53,6 +53,6 @@ write_db $out/4_place.odb
 # layout picture, with the metal above M1 hidden so the spine's cells show
 set hidden {}
 foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend hidden -display_option "Layers/$layer" false
+  lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width 1600 {*}$hidden $out/4_place.png
