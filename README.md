@@ -64,6 +64,18 @@ passed on it). The layout figures name their run in `runs/runs.rst`.
 - Both levels are about twice their cell estimates (r01); the top is just under its synthesis limit.
 - Coverage, the scan shift simulation, the four-state simulation and the other own checks of the targets.
 
+### Known weaknesses
+
+- At three MACs the block takes a subcarrier every 10.67 clocks, slower than a realistic lane (9 clocks), so the
+  lanes are held back during a symbol and catch up in its cyclic prefix; the FFT side must tolerate that.
+- The lower partitions' partial-sum adder cannot saturate with two partitions in a chain, so its saturation
+  branches stay uncovered and may leave surviving mutants.
+- Placed slack is thin (+3.1 ps in the partition, -4.0 ps at the top) and rests on placement parasitics.
+- OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode; sign-off
+  times them, the flow does not yet.
+- `make ci` takes about 30 minutes on this machine, over the 20 minutes aimed at; the partition placement and
+  the three Verilator builds take most of it.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
