@@ -456,7 +456,12 @@ module ulc_part_downdate
       if (load) begin
         word <= return_data;
       end else if (update) begin
-        word[update_field*FIELD_BITS +: FIELD_BITS] <= update_value;
+        // field decode with constant selects
+        for (int position = 0; position < 8; position++) begin
+          if (update_field == 3'(position)) begin
+            word[position*FIELD_BITS +: FIELD_BITS] <= update_value;
+          end
+        end
       end
     end
 
