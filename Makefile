@@ -24,7 +24,7 @@ ci-function:
 ci-flow: part-place part-check-floorplan
 
 # constraints and taps, before routing
-ci-early: part-place top-synth
+ci-early: part-place top-abstract top-synth
 	signoff run signoff/ulc_part.toml --early build/ulc_part/4_place.odb -j $(SIGNOFF_JOBS)
 	signoff run signoff/ulc_top.toml --early build/ulc_top/1_synth.v -j $(SIGNOFF_JOBS)
 
