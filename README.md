@@ -15,7 +15,7 @@ The design is not signed off. The RTL, the reference model, the testbench, the c
 and the flow through placement exist at full size for both levels, and both levels are placed within 5% of
 the period at the slow corner. The clock trees, routing, GDS and the whole sign-off runs are the next work.
 The testbench figures come from commit 45120c2 (`make sim`, and `signoff run --only lock,design,bench`
-passed on it). The layout figures name their run in `runs/runs.rst`.
+passed on it), and commit 9070245 gave the same figures and the mutant result. The layout figures name their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
