@@ -46,12 +46,20 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%
 set site_width 0.054
 set row_height 0.27
 set halo 1.08
-set macro_width [um [[[lindex $macros 0] getMaster] getWidth]]
-set macro_height [um [[[lindex $macros 0] getMaster] getHeight]]
-# Two facing pin edges share one channel: 8.64 um of rows for the read registers and the hold
-# buffers of both SRAMs' inputs, plus both halos.
-set channel [expr {8.64 + 2 * $halo}]
-set back_gap [expr {2 * $halo}]
+set sram_master [[lindex $macros 0] getMaster]
+set macro_width [um [$sram_master getWidth]]
+set macro_height [um [$sram_master getHeight]]
+
+# Each SRAM's pin edge faces a channel of its own that opens south onto the logic. Every signal pin's
+# net leaves through the channel's mouth, so the channel holds them all on the vertical M3 and M5
+# tracks at 60% use, plus both halos. 267 pins at 0.036 and 0.048 um pitches give 11.34 um.
+set signal_pins 0
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+}
+set vertical_tracks_per_um [expr {1 / 0.036 + 1 / 0.048}]
+set channel [expr {$signal_pins / (0.6 * $vertical_tracks_per_um) + 2 * $halo}]
+set channel [expr {ceil($channel / $site_width - 1e-6) * $site_width}]
 
 # The row stands flush with the core's north-west corner. The clock pin at the centre must fall
 # among rows below the row, so the core is at least twice the row's height plus a clearance.
@@ -59,7 +67,7 @@ set clearance 5.4
 set minimum_height [expr {2 * ($macro_height + $halo + $clearance)}]
 set core_height [snap [expr {max(sqrt($core_area), $minimum_height)}] [expr {4 * $row_height}]]
 set core_width [snap [expr {$core_area / $core_height}] [expr {4 * $site_width}]]
-set row_width [expr {[llength $macros] * $macro_width + 2 * $channel + 2 * $back_gap}]
+set row_width [expr {[llength $macros] * $macro_width + ([llength $macros] - 1) * $channel}]
 if {$core_width < $row_width + $channel} {
   error "floorplan: core width $core_width um leaves no rows beside the SRAM row of $row_width um"
 }
@@ -74,28 +82,106 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $kit/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
-# SRAM row: from the west edge the orientations alternate MY, R0, MY, R0, MY. An MY copy has its
-# pins on its east edge, so each pair faces across a channel and the last one faces the logic.
-set x $margin
+# SRAM row: every SRAM is mirrored (MY), so its pins are on its east edge and face its own channel,
+# and the last one faces the logic east of the row. No write-data net then joins two SRAMs across one,
+# because each SRAM's pins are reached only through its own channel's mouth.
 set y [expr {$margin + $core_height - $macro_height}]
 set y [expr {$margin + [snap [expr {$y - $margin}] $row_height]}]
 set index 0
 foreach inst $macros {
-  set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  set x [expr {$margin + [snap [expr {$x - $margin + $site_width - 1e-6}] $site_width]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set x [expr {$margin + [snap [expr {$index * ($macro_width + $channel)}] $site_width]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
-  puts "floorplan: [$inst getName] $orientation at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]]"
-  set x [expr {$x + $macro_width + ($index % 2 == 0 ? $channel : $back_gap)}]
+  puts "floorplan: [$inst getName] MY at [format {%.3f %.3f} [um [$box xMin]] [um [$box yMin]]]"
   incr index
+}
+
+# The channels between SRAMs carry routing, the write-data buffers at their feet and whatever repair
+# adds on one SRAM's own nets. Soft blockages keep the placer's logic out of them, so the read
+# registers stay south of the row and no net starts inside one channel to end in another.
+set buffer_rows 6
+set row_top [expr {$margin + $core_height}]
+for {set index 0} {$index < [llength $macros] - 1} {incr index} {
+  set west [[lindex $macros $index] getBBox]
+  set east [[lindex $macros [expr {$index + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$west xMax] + [dbu $halo]}] [expr {[$west yMin] + [dbu [expr {$buffer_rows * $row_height}]]}] \
+    [expr {[$east xMin] - [dbu $halo]}] [dbu $row_top]]
+  $blockage setSoft
+  puts [format "floorplan: channel %d from %.3f to %.3f um" $index [um [$west xMax]] [um [$east xMin]]]
 }
 
 # rows, keep-outs and taps
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set tap TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
 tapcell -distance 25 -tapcell_master $tap -endcap_master $tap
+
+# Write-data buffers at the channels' feet
+# The write data reaches all five SRAMs at the same pin heights, so one net joining them would run
+# straight across the SRAMs between, and repair buffers on that line cannot be legalized. Every SRAM
+# gets its own buffer for each write-data bit, fixed in the lowest rows beside its pin edge and kept
+# out of the repair of its branch, so the shared net stays south of the row and each branch runs up its own channel.
+set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]]
+set buffer_width [$buffer_master getWidth]
+set site [dbu $site_width]
+set index 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x_start [expr {[$box xMax] + [dbu $halo]}]
+  set x_end [expr {[$box xMax] + [dbu $channel] - [dbu $halo]}]
+  set y_end [expr {[$box yMin] + [dbu [expr {$buffer_rows * $row_height}]]}]
+  set taken {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other isPlaced] && [$other_box xMax] > $x_start && [$other_box xMin] < $x_end && [$other_box yMax] > [$box yMin] && [$other_box yMin] < $y_end} {
+      lappend taken [list [$other_box xMin] [$other_box yMin] [$other_box xMax]]
+    }
+  }
+  set slots {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMin] || [$row_box yMin] >= $y_end} continue
+    if {[$row_box xMax] <= $x_start || [$row_box xMin] >= $x_end} continue
+    set x [expr {[$row_box xMin] + max(0, ($x_start - [$row_box xMin] + $site - 1) / $site) * $site}]
+    while {$x + $buffer_width <= min($x_end, [$row_box xMax])} {
+      set free 1
+      foreach used $taken {
+        lassign $used used_x0 used_y0 used_x1
+        if {$used_y0 == [$row_box yMin] && $used_x0 < $x + $buffer_width && $used_x1 > $x} { set free 0; set x $used_x1; break }
+      }
+      if {$free} {
+        lappend slots [list $x [$row_box yMin] [$row getOrient]]
+        set x [expr {$x + $buffer_width}]
+      } else {
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+      }
+    }
+  }
+  set slots [lsort -integer -index 1 [lsort -integer -index 0 $slots]]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^wd_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+    if {$count >= [llength $slots]} {
+      error "floorplan: no room for the write-data buffers of [$inst getName]"
+    }
+    lassign [lindex $slots $count] x y orientation
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_write_buffer_${index}_$bit"]
+    set branch [odb::dbNet_create $block "sram_write_data_${index}_$bit"]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setOrient $orientation
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $branch setDoNotTouch 1
+    incr count
+  }
+  puts [format "floorplan: %d write-data buffers beside %s" $count [$inst getName]]
+  incr index
+}
 
 # pin groups
 proc ports_matching {patterns} {

@@ -11,7 +11,9 @@ TARGET_UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.015
 TOP_LAYER = "M5"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-MACRO_ORIENTATIONS = ["FN", "N", "FN", "N", "FN"]
+# Every SRAM is mirrored so its pins face east into a channel of its own. Pairs facing across shared
+# channels left the write-data nets joining SRAMs across one another, and global routing overflowed.
+MACRO_ORIENTATIONS = ["FN", "FN", "FN", "FN", "FN"]
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 EAST_GROUPS = ("smp_", "ld_", "dd_", "rb_", "rst_n", "scan_")
 CENTER_TOLERANCE_UM = 1.0
