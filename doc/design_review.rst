@@ -147,3 +147,11 @@ the same bench with ``NUM_CMAC`` = 4 covers the other count. No requirement was 
      - sound
      - None needed.
      - The model against an MMSE solution, test=faults
+   * - C4
+     - The SRAM row of the plan paired the five SRAMs pin edge to pin edge. The write data reaches all five at the
+       same pin heights, so its nets and their buffers crossed SRAMs, and global routing overflowed by about
+       15,000 in the row.
+     - major
+     - Every SRAM faces east into its own channel open to the south, and gets a fixed write-data buffer per bit at
+       the channel's foot. The overflow fell to about 4,000; the rest is still open.
+     - Global route of the placed partition (runs, records r04 and r06)

@@ -551,12 +551,17 @@ Partition
 ~~~~~~~~~
 
 In a partition (the left copy, with the spine to the east) the five weight SRAMs stand in one row along the
-north edge, starting at the west corner, away from the spine. From the west their orientations alternate MY,
-R0, MY, R0, MY, never rotated. Each pair faces pin edge to pin edge across a shared channel of 8.64 um of rows
-(for the read registers and the hold buffers of both SRAMs' inputs) and two 1.08 um halos, and the fifth SRAM
-faces the logic. The row is 5 x 16.72 + 2 x 10.8 + 2 x 2.16 = 109.5 um wide, and the partition is at least one
-channel wider. The M4 power pins of the SRAMs cross vertical M5 straps. The read select, the read register and
-the CMAC array lie below the row, and the downdate, load and readback logic along the spine edge.
+north edge, starting at the west corner, away from the spine. All five are mirrored (MY, shown as FN in the
+database), never rotated, with their pin edges facing east. Each SRAM has its own channel of 11.34 um on its pin
+side, open to the south onto the logic, kept free of placed logic by a soft blockage. The width holds the 267
+signal pins of one SRAM at 60% of the vertical M3 and M5 tracks, plus both halos. The write data reaches all five
+SRAMs, and a net that joined them along the row had to cross SRAMs, which block M1 to M4. Each SRAM therefore
+gets its own BUFx3 for every write-data bit, fixed at the foot of its channel, so every net leaves the row to the
+south. The M4 power pins of the SRAMs cross vertical M5 straps. The read select, the read register and the CMAC
+array lie below the row, and the downdate, load and readback logic along the spine edge.
+
+The architecture placed the SRAMs in pairs, pin edge to pin edge across shared channels. The first routing of
+that row overflowed in it (runs, record r04), and the row above replaced it (record r06).
 
 The partition's ``clk`` pin is an M5 pin at its center, under the H-tree tap, and must fall among rows below the
 SRAM row. The partition is therefore at least 2 x (84 + 1.08 + 5.4) = 181 um tall. Its area otherwise follows

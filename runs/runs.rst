@@ -119,3 +119,13 @@ routing on. Area is standard-cell area without SRAMs.
      -
      -
      - r04_partition_cts_route
+   * - r06
+     - ulc_part, 1dc5cdf
+     - global route (placed database), overflow
+     - -1.3
+     -
+     -
+     - 4,031
+     -
+     -
+     - r06_partition_sram_row
