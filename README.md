@@ -23,7 +23,7 @@ passed on it), and commit 9070245 gave the same figures and the mutant result. T
 | Combining MACs a partition | 3 to 4, nearest 28,000 cells | 3 | r01 |
 | Corrected weights after a fault flag | within 24,000 clocks | 19,936 | test=workload, 45120c2 |
 | Second of two chains flagged together | stated bound 43,224 clocks | 39,870 | test=faults, 45120c2 |
-| Setup at SS, 904.2 ps, placed partition | WNS no worse than about -45 ps at this stage | +3.1 ps | r02c |
+| Setup at SS, 904.2 ps, placed partition | WNS no worse than about -45 ps at this stage | -1.3 ps | r06, 1dc5cdf |
 | Setup at SS, 904.2 ps, placed top | WNS no worse than about -45 ps at this stage | -4.0 ps | r03e |
 | Setup and hold at SS and FF, routed, both modes | slack at least 0 | not routed | open |
 | Cells in a partition, synthesized | estimate 28,000; limit 56,000 (1.5 times for a netlist) | 60,499 | r01 |
@@ -57,8 +57,8 @@ passed on it), and commit 9070245 gave the same figures and the mutant result. T
 - Mutants: 26 of 30 caught over all modules (the bar exactly) and 19 of 20 in control logic. The survivors (the
   detector's flag clock-gate enable, the fault controller's arm-state decode, a load credit bit, the ring reset's
   synchronizer in the core, the status crossing's reset) need better tests.
-- The partition's global route overflows in the SRAM row (r04): the floorplan must keep nets from crossing the
-  SRAMs. Clock tree skew (106 ps) and hold at FF (+2.6 ps) of the partition need work.
+- The partition's global route still overflows in the SRAM row (15,221 before and 4,031 after the row was
+  rebuilt, r06); detailed routing has not started. Clock tree skew (106 ps) and hold at FF (+2.6 ps) of the partition need work.
 - The top's H-tree, clock trees, routing, GDS, LEF and Liberty views of the routed partition, flat timing,
   IR drop, and every whole `signoff run`.
 - Both levels are about twice their cell estimates (r01); the top is just under its synthesis limit.
@@ -70,7 +70,7 @@ passed on it), and commit 9070245 gave the same figures and the mutant result. T
   lanes are held back during a symbol and catch up in its cyclic prefix; the FFT side must tolerate that.
 - The lower partitions' partial-sum adder cannot saturate with two partitions in a chain, so its saturation
   branches stay uncovered and may leave surviving mutants.
-- Placed slack is thin (+3.1 ps in the partition, -4.0 ps at the top) and rests on placement parasitics.
+- Placed slack is thin (-1.3 ps in the partition, -4.0 ps at the top) and rests on placement parasitics.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode; sign-off
   times them, the flow does not yet.
 - `make ci` takes about 30 minutes on this machine, over the 20 minutes aimed at; the partition placement and
