@@ -525,6 +525,7 @@ module ulc_tb;
     logic [31:0] dead;
     logic [31:0] clipped;
     logic [31:0] low_power;
+    logic [31:0] late_burst;
     bit model_stream;
   } symbol_command_t;
 
@@ -534,6 +535,7 @@ module ulc_tb;
   logic [31:0] dead_chains;
   logic [31:0] clipped_chains;
   logic [31:0] weak_chains;
+  logic [31:0] late_chains;
   int weak_amplitude;
   int lane_gap_percent;
   longint lane_samples_sent;
@@ -552,7 +554,11 @@ module ulc_tb;
     if (command.model_stream) begin
       return model_stream[chain / 8][8 * subcarrier + chain % 8];
     end
-    if (command.dead[chain]) begin
+    if (command.late_burst[chain]) begin
+      // silent until the symbol's last subcarrier, then at full scale
+      i_part = subcarrier == command.subcarriers - 1 ? 12'h7FF : 12'h000;
+      q_part = subcarrier == command.subcarriers - 1 ? 12'h800 : 12'h000;
+    end else if (command.dead[chain]) begin
       i_part = 12'(random_range(-1, 1));
       q_part = 12'(random_range(-1, 1));
     end else if (command.low_power[chain]) begin
@@ -614,6 +620,7 @@ module ulc_tb;
     command.dead = dead_chains;
     command.clipped = clipped_chains;
     command.low_power = weak_chains;
+    command.late_burst = late_chains;
     command.model_stream = 0;
     for (int index = 0; index < count; index++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -631,6 +638,7 @@ module ulc_tb;
     command.dead = '0;
     command.clipped = '0;
     command.low_power = '0;
+    command.late_burst = '0;
     command.model_stream = 1;
     for (int lane = 0; lane < 4; lane++) begin
       lane_commands[lane].push_back(command);
@@ -1606,6 +1614,7 @@ module ulc_tb;
     dead_chains = '0;
     clipped_chains = '0;
     weak_chains = '0;
+    late_chains = '0;
     weak_amplitude = 64;
     output_stall_valid = 0;
     output_symbol_open = 0;

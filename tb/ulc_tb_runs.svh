@@ -142,11 +142,15 @@
     load_set(SET_0);
 
     // the model's stream, then a full carrier with a dead chain, then one at a sample per clock
+    // Chain 31, the last of lane 3, is silent until the symbol's final sample, whose power alone is far above
+    // the threshold. Its flags are judged on the whole symbol, so it must not be reported.
     discard_symbol();
     queue_model_symbol(FULL_RATE, 0);
     dead = 12;
     dead_chains = 32'(1) << dead;
+    late_chains = 32'(1) << 31;
     queue_symbols(1, CARRIER, BINS, 0);
+    late_chains = '0;
     queue_symbols(1, CARRIER, BINS, 600);
     queue_symbols(1, CARRIER, FULL_RATE, 600);
     measure_symbol = 3;
@@ -932,6 +936,38 @@
     observe_threshold(high, where);
   endtask
 
+  // A commit leaves STATUS showing a swap pending. The swap is taken while the ring is in reset, and the ring
+  // stays in reset for 40 more cycles, so once it is back STATUS must never show the pending swap again.
+  // A read that starts within 8 cycles of the release may be dropped whole.
+  task automatic ring_reset_status_point(int offset);
+    frame_t frame;
+    string where;
+    where = $sformatf("read %0d ring clocks after a ring reset that outlived a swap", offset);
+    short_session();
+    ring_clocks(40);
+    ring_expect(REG_STATUS, 8'h08, "STATUS with a swap pending");
+    ring_reset_assert();
+    ring_clocks(4);
+    queue_symbols(1, 12, FULL_RATE, 0);
+    wait_lanes_idle(5000);
+    clocks(200);
+    ring_clocks(40);
+    ring_reset_release();
+    ring_clocks(offset);
+    ring_send(8'h00, {1'b0, REG_STATUS}, 8'h00);
+    ring_clocks(30);
+    if (ring_received.size() != 0) begin
+      frame = ring_received.pop_front();
+      if (frame !== {8'h80, 1'b0, REG_STATUS, 8'h00}) begin
+        fail($sformatf("STATUS %h, expected 00, %s", frame[7:0], where));
+      end
+    end else if (offset >= 8) begin
+      fail($sformatf("no response to a STATUS %s", where));
+    end
+    ring_received.delete();
+    ring_expect(REG_STATUS, 8'h00, where);
+  endtask
+
   task automatic run_reset_length();
     int step;
     watchdog_cycles = 200000;
@@ -950,6 +986,11 @@
     ring_expect(REG_THR_POWER + 7'd1, 8'h00, "THR_POWER after minimum resets");
     recover_core();
     observe_threshold(0, "with reset thresholds");
+
+    // ring alone while the core's status changes, read from the first ring cycle after the release
+    for (int offset = 0; offset < 12; offset++) begin
+      ring_reset_status_point(offset);
+    end
     ring_write(REG_THR_POWER + 7'd1, 8'h75);
     ring_clocks(33);
     observe_threshold(1, "after minimum resets");
