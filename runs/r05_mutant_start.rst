@@ -34,3 +34,9 @@ The survivors are the detector's flag clock-gate enable inverted, the fault cont
 stuck at 1, bit 2 of a load credit counter stuck at 0, the first stage of the ring reset's synchronizer in
 the core stuck at 0, and the status crossing's reset stuck at 0. The all-modules bar is met with no margin, so
 these need better tests.
+
+The bench then gained two checks from the specification (commit b25120e): detector flags judged on the whole
+symbol, with a chain silent until the symbol's final sample, and STATUS read right after a ring reset that
+outlived a swap. They catch the detector's flag-gate mutant and the ring reset's synchronizer mutant, and the
+all-modules draw rose to 28 of 30. The three survivors left change no port in any run, as a comparison of every
+port over all nine runs showed.
