@@ -51,18 +51,25 @@ if {[llength $tap_heights] != 2} {
 lassign $tap_heights south_y north_y
 set centre_y [expr {($south_y + $north_y) / 2}]
 
-# Double width and spacing on the H-tree's own layers. On M2 to M5 the wider drops to the buffers' pins
-# broke the rule that those layers hold rectangles only (LEF58_RECTONLY), 190 markers in the router.
+# Wide wires and double spacing on the H-tree's own layers. M6 and M7 take only the widths of their
+# width table (LEF58_WIDTHTABLE 0.032 0.16 ...): double width, 0.064 um, left wire ends that break rules
+# M6.W.3 and M7.W.3 (17 markers in run r12), so the tree takes the first wide width, 0.16 um, five
+# minimum widths. Spacing is the larger of double the minimum and the spacing table's for wide wires
+# (0.072 um). On M2 to M5 the wider drops to the buffers' pins broke the rule that those layers hold
+# rectangles only (LEF58_RECTONLY), 190 markers in the router.
 set tech [ord::get_db_tech]
+set wide_width 0.16
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend widths $layer_name $wide_width
+  set wide_spacing [$layer findV55Spacing [expr {round($wide_width * $dbu)}] 0]
+  lappend spacings $layer_name [expr {max(2 * [$layer getSpacing], $wide_spacing) / double($dbu)}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
-set rule [$block findNonDefaultRule clock_double]
+puts "htree: wire widths $widths, spacings $spacings"
+create_ndr -name clock_wide -width $widths -spacing $spacings
+set rule [$block findNonDefaultRule clock_wide]
 
 # A buffer of the tree at a point, legalized later, and the net that it drives.
 set htree_buffer BUFx16f_ASAP7_75t_L

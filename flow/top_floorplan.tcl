@@ -187,8 +187,11 @@ proc cut_rows_at {x0 x1} {
 cut_rows_at [ord::microns_to_dbu [expr {$west_x + $part_width}]] [ord::microns_to_dbu $spine_x0]
 cut_rows_at [ord::microns_to_dbu $spine_x1] [ord::microns_to_dbu $east_x]
 
-# Rows stay out of the macros, with the SRAMs' keep-out on their pin side, and taps every 25 um.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# Rows stay out of the macros, with the SRAMs' keep-out on their pin side, and taps every 25 um. The tap
+# is the first flavour's, as in the partition, so both levels tie their n-wells with one master (run r12's
+# layout check counted the partitions' taps only where the top used their master).
+set tap TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap \
   -halo_width_x $gram_keepout -halo_width_y $row_height
 
 # Top pins: the core clock on M7 at the middle of the spine's south edge, where the trunk starts.

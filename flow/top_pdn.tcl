@@ -22,8 +22,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The deck wants V6 cuts 45 nm apart and V8 cuts at a 114 nm pitch, wider than pdngen's defaults.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The deck wants V6 cuts 45 nm apart and V8 cuts at a 114 nm pitch, wider than pdngen's defaults. A stack
+# from an M5 strap to a 1.6 um M8 strap leaves an M6 pad as tall as its via rows, and M6 may be at most
+# 0.64 um tall (rule M6.W.2: 952 markers in run r12 at twenty rows, 1.57 um): eight rows at 0.08 um
+# give 0.614 um.
+set stack_rows 8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Gram SRAMs: M4 pins to the spine's M5 straps
@@ -32,7 +36,7 @@ add_pdn_connect -grid gram -layers {M4 M5}
 
 # Partitions: their M5 straps to the top's M8 mesh by via stacks
 define_pdn_grid -name partition -macro -cells ulc_part -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 
 pdngen
 

@@ -1,7 +1,7 @@
 # Top-level flow: partition abstract, synthesis through detailed placement
 # The content_stamp macro and FORCE come from the partition's flow.mk.
 TOP := ulc_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_DIR := build/$(TOP)
 ABSTRACT_DIR := build/ulc_part_abstract
 TOP_RTL ?= rtl/ulc_pkg.sv $(filter-out rtl/ulc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
