@@ -116,6 +116,16 @@ flat-selftest: $(FLAT_VIEWS)/ulc_part.v $(FLAT_VIEWS)/ulc_top.v
 	@! python3 flow/checks/flat_spef.py --top $(FLAT_SELFTEST)/absent.spef --partition $(FLAT_SELFTEST)/absent.spef \
 	  --instances $(FLAT_PARTITIONS) --out $(FLAT_SELFTEST)/joined.spef > $(FLAT_SELFTEST)/missing_level_spef.log 2>&1
 	@$(call flat_expect,$(FLAT_SELFTEST)/missing_level_spef.log,cannot read)
+	@# coupling capacitances listed with the other net's node first are grounded at the net's own node
+	@python3 flow/checks/flat_spef.py --top tests/cases/flat/coupling_top.spef --partition tests/cases/flat/coupling_part.spef \
+	  --instances u_part_nw --out $(FLAT_SELFTEST)/coupling.spef > $(FLAT_SELFTEST)/coupling.log 2>&1
+	@test "$$(grep -c '^[45] n_in:3 0.2$$' $(FLAT_SELFTEST)/coupling.spef)" = 2 \
+	  || { echo "selftest coupling: the partition's coupling capacitances are not on n_in:3"; exit 1; }
+	@echo "selftest coupling: both coupling capacitances of the partition's net a stand at n_in:3"
+	@# a capacitance that names no node of its net
+	@! python3 flow/checks/flat_spef.py --top tests/cases/flat/coupling_top.spef --partition tests/cases/flat/coupling_bad_part.spef \
+	  --instances u_part_nw --out $(FLAT_SELFTEST)/coupling_bad.spef > $(FLAT_SELFTEST)/coupling_bad.log 2>&1
+	@$(call flat_expect,$(FLAT_SELFTEST)/coupling_bad.log,names 0 nodes of that net)
 	@# sign-off timing with no SPEF
 	@! $(call flat_session,func,SS,$(FLAT_SELFTEST)/missing_spef,$(FLAT_SELFTEST)/absent.spef,FLAT_ESTIMATE=0 $(flat_views_only))
 	@$(call flat_expect,$(FLAT_SELFTEST)/missing_spef/func_SS.log,FLAT ERROR func SS: no SPEF)

@@ -67,8 +67,15 @@ class Spef:
                 elif net is not None and section == "conn":
                     net["conn"].append([key, self.node(words[1])] + words[2:])
                 elif net is not None and section == "cap":
-                    # A coupling capacitance is grounded at this net's node, as the timer does by default.
-                    net["cap"].append((self.node(words[1]), float(words[-1]) * self.scale["C"]))
+                    # A coupling capacitance is grounded at this net's node, as the timer does by default. Either
+                    # of its two nodes may be this net's, so the other net's node is dropped.
+                    nodes = [self.node(word) for word in words[1:-1]]
+                    if len(nodes) == 2:
+                        nodes = [node for node in nodes if self.owns(net, node)]
+                    if len(nodes) != 1:
+                        sys.exit(f"flat_spef: {path}: capacitance '{line.strip()}' of net {net['name']} "
+                                 f"names {len(nodes)} nodes of that net")
+                    net["cap"].append((nodes[0], float(words[-1]) * self.scale["C"]))
                 elif net is not None and section == "res":
                     net["res"].append((self.node(words[1]), self.node(words[2]), float(words[3]) * self.scale["R"]))
         if "C" not in self.scale or "R" not in self.scale or not self.nets:
@@ -77,6 +84,11 @@ class Spef:
 
     def name(self, word):
         return self.names.get(word, word)
+
+    @staticmethod
+    def owns(net, node):
+        """A node is the net's when it is one of the net's own points or a pin or port in its connections."""
+        return classify(node, net["name"])[0] == "internal" or any(entry[1] == node for entry in net["conn"])
 
     def node(self, word):
         # *12:A or *12:3 or *12 (a name map entry with a pin, an index or alone)
