@@ -4,12 +4,15 @@ if {$core_clock eq "NULL"} {
   unreadable "the constraints create no clock clk"
 }
 
-# Latest (or earliest) arrival of clk's edge at a pin, counted from the edge at its source, or "" if clk
-# does not reach the pin. An inverted branch is counted from the source edge that it follows.
+# Latest (or earliest) arrival of clk's rising transition at a pin, counted from the edge at its source,
+# or "" if clk does not reach the pin. An inverted branch is counted from the source edge that it follows.
+# Every register of both levels takes the rising edge (DFFH, SDFH), and so do the partitions' trees behind
+# their clk pins, so only the rising transition at a pin counts: run r13's first figures took the later of
+# both transitions, and a falling one made the latest register 36 ps later than its clocking edge.
 proc clock_arrival {pin side} {
   set found ""
   foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
+    foreach edge {rise} {
       set paths [$vertex path_iterator $edge $side]
       while {[$paths has_next]} {
         set path [$paths next]
