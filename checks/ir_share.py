@@ -30,7 +30,9 @@ def rails(path):
         text = TEXT.match(item.get("text", ""))
         if not text:
             raise netlist.CheckError("%s: no drop in '%s: %s'" % (path, item["name"], item.get("text", "")))
-        drops[match.group(1)] = (float(text.group(1)), float(text.group(2)))
+        # the text rounds the drop; keep half a unit of its last printed digit as the tolerance below
+        digits = text.group(1).split("e")[0].split("E")[0].partition(".")[2]
+        drops[match.group(1)] = (float(text.group(1)), float(text.group(2)), 0.5 * 10 ** -len(digits))
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
     if isinstance(figure, dict):
         figure = figure.get("value")
@@ -38,7 +40,8 @@ def rails(path):
         said = "; ".join(item.get("text", "") for item in check.get("items", []))
         raise netlist.CheckError("%s: the ir check gave no drop a rail or no ir_drop_pct (%s: %s)" % (
             path, check.get("status"), said))
-    if abs(max(share for share, volts in drops.values()) - float(figure)) > 1e-6:
+    worst = max(drops.values())
+    if abs(worst[0] - float(figure)) > worst[2] + 1e-9:
         raise netlist.CheckError("%s: ir_drop_pct %s is not the worst rail's drop" % (path, figure))
     return report.get("name", path), drops
 

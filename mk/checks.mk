@@ -90,4 +90,6 @@ checks-selftest:
 	  --top $(CHECKS_CASES)/ir_top_bad.json,ir_share,VSS.*FAIL)
 	$(call checks_expect_failure,$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_CASES)/ir_part_bad.json \
 	  --top $(CHECKS_CASES)/ir_top_missing.json,ir_share,CANNOT RUN)
+	$(call checks_expect_failure,$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_CASES)/ir_part_figure_mismatch.json \
+	  --top $(CHECKS_CASES)/ir_top_bad.json,ir_share,is not the worst rail)
 	@echo "checks-selftest: PASS"
