@@ -229,3 +229,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router); 3 (sign-off routing)
      - 9,783
      - r12_routed_partition
+   * - r13a
+     - ulc_part, 79dc80f (rebuilt partition of r12)
+     - whole sign-off run, recorded; abstract from the routed and extracted database
+     - -38.2 (extracted)
+     - -693.6
+     - -2.3 at SS, -0.9 at FF
+     - 0 / 0
+     - 0 (router); 0 (sign-off DRC)
+     - 8,513
+     - r13_routed_abstract
+   * - r13b
+     - ulc_top, 5e081fc, partition routed abstract
+     - synthesis to GDS through the ECO stage; whole sign-off run, recorded; flat timing
+     - -65.2 (extracted)
+     - -827.9
+     - -0.3 at FF
+     - 0
+     - 0 (router); 7 (sign-off routing); 0 (sign-off DRC)
+     - 9,615
+     - r13_routed_abstract

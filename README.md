@@ -11,23 +11,23 @@ of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. Run r12 (flow of commits 3aeef1a to 29fe821 and 9890197) took both levels to
-GDS and judged each by a whole `signoff run` with `--record` (rows in `runs/signoff.csv`). The partition now
-routes without violations in 64 minutes, and its run passed 17 checks (among them LVS, routing, macros, corners,
-coverage, mutants and the bench) and failed ten: its final netlist is wrong on one SRAM read bit, which a scan
-reorder step of the flow caused after the clock tree (equiv, rtl, gatesim, and power and IR, whose workload
-fails), plus setup -112.9 ps at SS, 167 slew pins, two DRC markers on the clock pin, and two configuration
-entries. The flow is fixed for all of these except setup (commits d6793fb to 9419c51), and the partition rebuilt
-with them routes to 0 violations and passes sign-off's equivalence check (record r12, last section); its whole
-run is the next run's. The top was built on the partition's clock-tree abstract, repaired
-by the ECO stage on its routed parasitics and streamed with the routed partition's GDS. Its run passed 19
-checks (gatesim 22 of 22, equiv, mutants, coverage, crossings, clocks, sdc among them), and failed or stayed
-open on slack (setup -50.1 ps, hold -18.6 ps against the routed partition's views), one slew pin, 3 routing
-and 973 DRC markers in the H-tree's wide wires, 1,164 untapped n-wells, the abstract's LEF, the RTL reader
-(a 'tool:' row), the levels check, and three stale pending rows. Power is 29.3 mW and the top's own IR drop
-0.68%. Every known miss stands in `signoff/pending`. The RTL is frozen at
-commit 07e976b (see below). The testbench figures come from commit a602c16 (`make sim`, eleven runs, all passing,
-46.1 s). The layout figures name their run in `runs/runs.rst`.
+The design is not signed off. Run r13 judged the partition rebuilt with the fixes of r12 (commit 79dc80f) by a
+whole recorded `signoff run`, wrote its abstract from the routed and extracted database, and took the top again
+from synthesis on that abstract with the flow of commit 5e081fc; the top's whole recorded run, flat timing
+across both levels, the scan shift simulation and the project's checks then read the final views (record
+`runs/r13_routed_abstract.rst`, rows in `runs/signoff.csv`). The partition's run passed 20 checks (gatesim 22 of
+22, equiv, LVS, DRC, routing, power 51.3 mW, IR 0.44%, mutants 93.3%, coverage 100%) and stays open on setup
+-38.2 ps at SS, hold -2.3 ps, 50 slew pins and the RTL check's register pairing. The top's run
+passed 20 checks (gatesim 22 of 22, equiv, LVS, DRC with no judged marker, mutants 93.3%, coverage, crossings, clocks, sdc among them); it
+fails on IR drop (4.31% at the partitions' nodes) and stays open on setup -65.2 ps at SS (`out_tready` into the
+output FIFO's clock gate), hold -0.3 ps at FF, one slew pin, seven routing markers beside the H-tree after the
+ECO stage, the RTL reader (a 'tool:' row) and the levels check; its macros, LVS and DRC rows of r12 are closed.
+Power is 234.6 mW with the partitions' own.
+Flat timing on the extracted views of both levels: setup -44.2 ps at SS, hold -0.9 ps at SS and -0.3 ps at FF,
+H-tree tap spread 7.1 ps; flop skew 164.2 ps and insertion delay 610.3 ps miss their targets, from the spine's
+own trees. Every known miss stands in `signoff/pending`. The RTL is frozen at commit 07e976b (see below). The
+testbench figures come from commit a602c16 (`make sim`, eleven runs, all passing, 46.1 s). The layout figures
+name their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,21 +35,21 @@ commit 07e976b (see below). The testbench figures come from commit a602c16 (`mak
 | Combining MACs a partition | 3 to 4, nearest 28,000 cells | 3 | r01 |
 | Corrected weights after a fault flag | within 24,000 clocks | 19,936 | test=workload, 11c02bd |
 | Second of two chains flagged together | stated bound 43,224 clocks | 39,870 | test=faults, 11c02bd |
-| Line and branch coverage | at least 90% each | top 99.87% and 99.67%, partition 100% and 100%; sign-off's coverage check passes at both levels | r11, r07, r12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 93.3% (95.0% in control), partition 90% (100% in control); sign-off's mutants check passes at both levels | r12 |
-| Setup and hold at SS and FF, routed, both modes | slack at least 0 | partition routed and extracted: setup -112.9 ps at SS, hold -0.9 ps at FF; top with the routed partition's views: setup -50.1 ps at SS, hold -18.6 ps at SS and -5.5 ps at FF (the top was balanced to the partition's clock-tree abstract) | r12 |
+| Line and branch coverage | at least 90% each | top 99.87% and 99.67%, partition 100% and 100%; sign-off's coverage check passes at both levels | r13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 93.3% (95.0% in control), partition 93.3% (100% in control); sign-off's mutants check passes at both levels | r13 |
+| Setup and hold at SS and FF, routed, both modes | slack at least 0 | partition routed and extracted: setup -38.2 ps at SS, hold -2.3 ps at SS and -0.9 ps at FF; top with the routed partition's views: setup -65.2 ps at SS (-44.2 ps flat), hold +3.1 ps at SS and -0.3 ps at FF | r13 |
 | Cells in a partition, synthesized | estimate 28,000; limit 56,000 (1.5 times for a netlist) | 59,673 (sign-off's size check passes) | r10 |
 | Cells at the top, synthesized | estimate 17,000; limit 34,000 (1.5 times for a netlist) | 52,571 (sign-off's size check passes) | r10 |
-| Starting utilization | 56% | partition 56.3%, spine 56.0% | r09, r10 |
-| Channels between partitions and spine | at most 12 um, plain | 5.4 um, no logic cell in them | r10 |
-| SLVT share of cells | at most 28% | partition 1.0%, top 1.6%, final netlists (`make checks`) | r12 |
-| Hold buffers | under 10% of cell area | partition 1.63% (1,898 buffers), top 4.38% (5,882), final netlists (`make checks`) | r12 |
-| Flop skew across the hierarchy | at most 100 ps | not measured on extracted views (see `signoff/pending`); partition 73.5 ps inside (its run), top tree balanced to the clock-tree abstract, about 20 ps off the routed partition; 126 ps in r10's flat placement estimate | r12, r10 |
-| Insertion delay | at most 595 ps | mean about 509 ps from the two levels' own figures (routed taps 198.6 to 206.0 ps, partition registers 303.1 ps on average behind its pin); the latest register not measured; 758 ps in r10's flat placement estimate | r12, r10 |
-| H-tree tap spread | within 20 ps at SS | 7.3 ps routed and extracted (taps at 198.6 to 206.0 ps at SS) | r12 |
-| Static IR drop | 1% partition, 2% top, 3% per rail | top 0.68% (4.8 mV) over the top's own grid, fed at its M9 pins; the partition's drop not measured, since its workload failed on the r12 netlist | r12 |
-| Partial-sum hop | register to register, only wire and buffers | met on the final netlists (`checks/ps_hop.py`) | r12 |
-| Flat timing across both levels | met at SS and FF | placement estimate after the trees: setup -80.5 ps at SS, hold -39.1 ps at FF (`make flat-timing FLAT_ESTIMATE=1`, 7fff445); not run on extracted views | r10 |
+| Starting utilization | 56% | partition 56.2%, spine 56.0% (`make checks`) | r13 |
+| Channels between partitions and spine | at most 12 um, plain | 5.4 to 5.508 um, no logic cell in them (`make checks`) | r13 |
+| SLVT share of cells | at most 28% | partition 1.0%, top 1.6%, final netlists (`make checks`) | r13 |
+| Hold buffers | under 10% of cell area | partition 1.62% (1,896 buffers), top 2.73% (3,598), final netlists (`make checks`) | r13 |
+| Flop skew across the hierarchy | at most 100 ps | 164.2 ps at SS on extracted views (`make flat-timing`, rising edge): partitions' registers at 446.2 to 531.4 ps, the spine's at 456.2 to 610.3 ps | r13 |
+| Insertion delay | at most 595 ps | 610.3 ps at SS on extracted views (`make flat-timing`, rising edge), at a spine register of the late tap behind a clock gate; the partitions' latest 531.4 ps | r13 |
+| H-tree tap spread | within 20 ps at SS | 7.1 ps on extracted views across both levels (taps at 205.1 to 212.2 ps at SS, `make flat-timing`) | r13 |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.44% (3.05 mV) over its own grid; top 3.76% on VDD and 4.31% on VSS at the partitions' nodes, its own cells at most 0.83%; the project's share check sums 4.12% and 4.75% against 3% a rail (`make checks-ir`) | r13 |
+| Partial-sum hop | register to register, only wire and buffers | met on the final netlists (`checks/ps_hop.py`) | r13 |
+| Flat timing across both levels | met at SS and FF | extracted views of both sign-off runs (`make flat-timing`): setup -44.2 ps at SS in func (368.9 ps in shift), hold -0.9 ps at SS and -0.3 ps at FF in both modes | r13 |
 
 ### Closed
 
@@ -60,46 +60,52 @@ commit 07e976b (see below). The testbench figures come from commit a602c16 (`mak
   (workload and backpressure). Coverage is in CI at both levels.
 - Scan: flops swapped before placement, chains stitched by location after global placement at both levels
   (four a partition, four in the spine on `clk`, one on `ring_clk`, 21 at the top) and reordered by clock leaf
-  after each tree. `make scan-shift` shifts a pattern through every chain of a level's netlist in Icarus; it
-  passed on the placed partition (4 chains of 1,890 flops), on the partition after its clock tree and hold
-  repair (chains reordered by leaf, 2,090 cycles, commit 47f2f8f) and on the placed top (21 chains), and fails
-  on a chain that is cut.
+  after each tree. `make scan-shift` shifts a pattern through every chain of a level's final netlist in Icarus,
+  the top with its four partition copies linked in, and fails on a chain that is cut. It passes on the routed
+  partition of r13 (4 chains of 1,890 flops, 2,090 cycles) and the routed top of r13 (21 chains, 2,958 cycles).
 - The project's own checks (`make checks`, `make flat-timing`, `make scan-shift`), each seen to fail on a bad
   input (`make checks-selftest`, `make flat-selftest`, `scan_shift.py --break-chain`).
-- The partition routes without violations: 0 after 10 passes in 64 minutes (r12), where r11 left 567 after 24
-  passes. The spine-facing inputs now carry the 30 ps minimum delay that the spine's late launch gives them
+- The partition routes without violations: 0 after 8 passes in 76 minutes (rebuilt in r12), where r11 left 567
+  after 24 passes. The spine-facing inputs carry the 30 ps minimum delay that the spine's late launch gives them
   (review finding R11), which halved the hold buffers crowding its south-east corner.
-- The top's H-tree, its spine taps with the useful skew of review finding R11, and its routing; the ECO stage
-  (`flow/eco.tcl`) repairs the routed top on parasitics extracted in a session of their own and routes what it
-  changed with 0 router violations (r12: setup -59.3 to -37.7 ps on its extraction, 28 slew and capacitance
-  lines to 1).
-- Whole sign-off runs on both levels, recorded in `runs/signoff.csv` (written by `signoff run --record`), with
-  every miss in `signoff/pending` (r12).
+- The top's H-tree (0.16 um wires on M6 and M7, the layers' first wide width), its spine taps with the useful
+  skew of review finding R11, and its routing: 0 router violations after 6 passes in 31 minutes (r13). The ECO
+  stage (`flow/eco.tcl`) repairs the routed top on parasitics extracted in a session of its own and routes what
+  it changed with 0 router violations (r13: hold from -3.8 to -0.3 ps at FF, TNS from -1,255 to -650 ps).
+- Whole recorded sign-off runs on both levels (`runs/signoff.csv`, written by `signoff run --record`), with every
+  miss in `signoff/pending` (r13). The partition passes gatesim, equiv, LVS, DRC, routing, power, IR, coverage and
+  mutants; the top passes gatesim, equiv,
+  LVS, DRC (no judged marker), coverage, mutants, crossings, clocks and sdc.
+- Flat timing across both levels on the sign-off runs' extracted views, both partition orientations in: hold
+  across the partition boundary within 0.9 ps, H-tree taps within 7.1 ps (r13).
 - The top's RTL-to-netlist check in sign-off fails on its own register pairing (see `signoff/pending`), so the
   project's lockstep co-simulation of the top's RTL against its netlist stands in (`make checks-rtl-cosim`,
   3,000 clocks of random traffic, 153 output bits compared every clock). It passes on the final top netlist
-  of r12 and fails on a netlist with one register inverted (`make checks-rtl-cosim-selftest`).
+  of r13 and fails on a netlist with one register inverted (`make checks-rtl-cosim-selftest`).
 
 ### Open
 
-- The partition's final netlist of r12 is wrong on SRAM 0's read bit 47: the scan reorder step after its clock
-  tree moved a buffer that the read path shared with chain 0's output (equiv, rtl, gatesim, power and IR fail
-  in its run). The reorder is fixed (commit d6793fb), with the partition's clock pin (DRC M5.W.3), its route
-  stage's slew margin and its sign-off configuration; the partition rebuilt with them passes the equivalence
-  check, and its whole run, the routed abstract and the top built on it follow.
-- Setup on the routed partition: -112.9 ps at SS on extracted parasitics, where global-route estimates gave
-  -7.5 ps, and 167 slew pins. The ECO stage repairs it on its estimates but its routing did not converge in four
-  passes on the partition, so the partition's final stage reads the route stage (r12).
-- The top's timing against the routed partition: setup -50.1 ps at SS (`ld_valid` to the load router, and
-  `out_tready` to the output FIFO's clock gate, whose clock is about 196 ps early against the port budget's
-  reference register), hold -18.6 ps from the partitions' `rb_rdata` outputs, since the top was balanced to the
-  clock-tree abstract, 19.6 ps later than the routed partition.
-- The top's DRC: 952 M6.W.2 markers where the power grid's M5-to-M8 via stacks leave M6 pads as tall as the
-  1.6 um M8 straps (M6 allows 0.64 um), 17 M6.W.3 not traced, 2 M6.AUX.3 and 3 routing markers on the clock
-  root after the ECO stage, and 2 M7.W.3 on the clk pin (now redrawn); and 1,164 n-wells without a tap on the
-  east partitions' centre line at the top only, not traced (r12).
-- Flat timing, insertion delay and flop skew across both levels on extracted views wait for a partition run on
-  a correct netlist; the levels' own figures give a mean insertion of about 509 ps.
+- Setup on the routed partition: -38.2 ps at SS on extracted parasitics (the arbiter's `shared_source` into the
+  downdate's `buffer`, 55 endpoints), where the route stage's global-route estimate after repair gave +2.9 ps;
+  hold -2.3 ps at SS on SRAM 2's read data and -0.9 ps at FF; 50 slew pins at SS. The partition's ECO stage,
+  which would repair these on extracted parasitics, did not converge in r12, so its final stage reads the route
+  stage (r13).
+- The top's setup: -65.2 ps at SS, `out_tready` into the output FIFO's clock gate, 60 endpoints (-44.2 ps in
+  flat timing): the gate's clock pin sees the edge 185 ps ahead of
+  the port budget's reference register and the port's wire takes three repeaters; `thr_power` into the
+  detector's `dead` registers -31.6 ps; hold -0.3 ps at FF and one slew pin at 323.4 ps (r13).
+- Flop skew (164.2 ps against 100) and insertion delay (610.3 ps against 595) across both levels, from the
+  spine's own trees: the tree stage balanced them on placement estimates to 438 to 547 ps, and routed and
+  extracted they reach 610.3 ps, while the partitions' registers arrive at 446.2 to 531.4 ps; the latest is a
+  late-tap register behind an edge clock gate (r13, record r13).
+- The sign-off RTL check at both levels: the top's is a 'tool:' row (the RTL reader's alias names); the
+  partition's differs on 617 of 7,550 registers that synthesis merged or renamed, and 176 stay undecided,
+  while equiv and gatesim pass (r13).
+- The top's IR drop: 3.76% on VDD and 4.31% on VSS at the four partitions' nodes, which the analysis reports at
+  each partition's centre on M1 (51 mW each), while the top's own cells drop at most 0.83%; whether the grid between the M9 straps
+  and the partitions' M5 straps (eight-row via stacks since commit 5e081fc) or a load taken at one node sets the figure
+  is not settled (r13; r12's 0.68% carried no partition current). Seven routing markers beside the H-tree's
+  bar, where the ECO stage's router routed two nets against its 0.16 um wire (r13).
 - Both levels are about twice their cell estimates (r01), within sign-off's 1.5 times the limits' planned cells.
 
 ### Known weaknesses
@@ -111,9 +117,6 @@ commit 07e976b (see below). The testbench figures come from commit a602c16 (`mak
   lag), and the status crossing's load while both sides are in reset (r07).
 - Eight port handshake flags are cleared asynchronously by the reset synchronizer's output and have no scan
   flop, so they stay out of the chains.
-- In r12 the top was built on the partition's clock-tree abstract while the partition was routed, and its
-  sign-off run read the routed partition's views: the tree balance is 19.6 ps off and the top's database
-  carries the clock-tree LEF. `make signoff` builds the top on the routed abstract.
 - Two partition mutant survivors in r12 (the mutants check passed at 90%, 100% in control). `token_valid[STAGES]`
   stuck at 1 in the combiner's capture logic now has a test: `reset_length` also sweeps a core reset over every
   clock of a block, and the mutant then emits output words for no subcarrier (it failed on a mutated copy of the
@@ -122,17 +125,24 @@ commit 07e976b (see below). The testbench figures come from commit a602c16 (`mak
   pointers, count and credit, and the entry it writes is never read before it is written again, so no port
   sees it.
 - No project check compares a partition netlist's function with its RTL: the co-simulation uses the
-  partition's RTL on both sides, and the scan shift simulation only shifts, so neither saw the r12 reorder
-  fault, which sign-off's equiv and gatesim found.
+  partition's RTL on both sides, and the scan shift simulation only shifts; sign-off's equiv and gatesim do.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (its issue 11471), so every stage
   writes its layout before it extracts, and the ECO stage reads its parasitics from a session of their own.
-- The ECO's router reads the trunk's double-width wires back at the default width; at the top it left three
-  rect-only markers on the clock root (r12).
 - The partition's ECO stage stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
   that pin's net and starts again; its four passes did not converge there (r12).
+- The tree stage balances the spine to the partitions on placement estimates, with clock wires at M5's
+  resistance; routed, the spine's trees run mostly on M2 and M3 and came out later than estimated, and the
+  H-tree's 0.16 um wires faster (taps 238 ps estimated, 205.1 to 212.2 ps extracted). Balancing on global-route
+  parasitics, or with estimates calibrated to r13, is the next change to the tree stage.
+- Flat timing's clock figures (`flow/checks/flat_clocks.tcl`) took the later of the clock's rising and falling
+  transitions at each pin until commit c315cb0, though every register takes the rising edge: r13's first
+  figures (skew 170.0 ps, insertion 646.6 ps) came from falling transitions; the script now takes the rising one.
+- The top's ECO stage makes no clock gate's clock later, so the output FIFO's gate, clocked 185 ps ahead of the
+  port budget's reference register, keeps its `out_tready` setup miss; and it took that path from -42.1 to
+  -56.9 ps on its own extraction while it repaired the rest (r13).
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode; sign-off
   times them, the flow does not.
-- `make ci` took 2,978 s (about 50 minutes) on the last landing, against the aim of 20 minutes.
+- `make ci` took 3,568 s (about 60 minutes) in the last landing's CI, against the aim of 20 minutes.
 - The co-simulation drives both designs with one partition RTL, so it covers the spine alone, and it does not
   compare `scan_out`, which the RTL ties to zero. Four `fault_chain` bits, `fault_kind` and `fault_done` do not
   toggle in its 3,000 clocks.
