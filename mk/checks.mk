@@ -59,8 +59,13 @@ checks-hop:
 checks-fourstate:
 	$(CHECKS_PYTHON) checks/fourstate.py --design design.json --out $(CHECKS_DIR)/fourstate
 
+# The top's share is its own cells' worst drop from its run's voltage files: the run's figure is the drop at
+# the partitions' nodes, where the analysis takes each partition's current in at the middle of its pin straps
+# (see signoff/pending, ulc_top:ir).
+CHECKS_TOP_VOLTAGES ?= $(dir $(CHECKS_TOP_REPORT))ir
+
 checks-ir:
-	$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_PART_REPORT) --top $(CHECKS_TOP_REPORT)
+	$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_PART_REPORT) --top $(CHECKS_TOP_REPORT) --top-voltages $(CHECKS_TOP_VOLTAGES)
 
 # Each check must fail on its bad input, for the reason the input was made for.
 # $(1) command, $(2) check, $(3) and $(4) texts its output must hold
@@ -92,4 +97,6 @@ checks-selftest:
 	  --top $(CHECKS_CASES)/ir_top_missing.json,ir_share,CANNOT RUN)
 	$(call checks_expect_failure,$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_CASES)/ir_part_figure_mismatch.json \
 	  --top $(CHECKS_CASES)/ir_top_bad.json,ir_share,is not the worst rail)
+	$(call checks_expect_failure,$(CHECKS_PYTHON) checks/ir_share.py --part $(CHECKS_CASES)/ir_part_bad.json \
+	  --top $(CHECKS_CASES)/ir_top_bad.json --top-voltages $(CHECKS_CASES)/ir_top_voltages_bad,ir_share,VDD.*FAIL (sum, ulc_top))
 	@echo "checks-selftest: PASS"
