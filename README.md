@@ -122,13 +122,19 @@ name their run in `runs/runs.rst`.
   lag), and the status crossing's load while both sides are in reset (r07).
 - Eight port handshake flags are cleared asynchronously by the reset synchronizer's output and have no scan
   flop, so they stay out of the chains.
-- Two partition mutant survivors in r12 (the mutants check passed at 90%, 100% in control). `token_valid[STAGES]`
-  stuck at 1 in the combiner's capture logic now has a test: `reset_length` also sweeps a core reset over every
-  clock of a block, and the mutant then emits output words for no subcarrier (it failed on a mutated copy of the
-  RTL, and the unchanged RTL passes); sign-off has not yet judged it. `rst_n` stuck at 1 in the `load_valid`
-  clear has no test: the extra push lands only in a clock where the load queue's own reset overrides its
-  pointers, count and credit, and the entry it writes is never read before it is written again, so no port
-  sees it.
+- Two partition mutant survivors in r13 (the mutants check passes at 93.3%, 100% in control); r12's survivor
+  with `token_valid[STAGES]` stuck at 1 is now caught by the `reset_length` sweep. `rst_n` stuck at 1 in the
+  `load_valid` clear has no test: the extra push lands only in a clock where the load queue's own reset overrides
+  its pointers, count and credit, and the entry it writes is never read before it is written again, so no port
+  sees it. `shared_pending[RETURN_STAGES]` stuck at 1 in the arbiter's `readback_return_valid` has no test
+  either: a readback grant is always a read, so `shared_owner` (no reset) differs from `shared_pending` only in
+  the three clocks after a partition reset cuts a granted read. A core reset of the specified length holds
+  `rb_rvalid` low through those clocks, and by its end no grant is left in the return pipeline; the mutant then
+  only reloads the partition's `rb_rdata` while `rb_rvalid` is low, which the spine's edge register ignores. Only
+  a pulse on `rst_n` shorter than two clocks, out of specification, gives a spurious `rb_rvalid`, and it reaches
+  the spine's downdate within six clocks of the reset, in its idle state, where no readback is captured. A probe
+  outside the repository swept a 100 ns, a one-clock and a sub-clock core reset over a readback at 11 offsets,
+  and every port trace of the mutant matched the unchanged RTL's.
 - No project check compares a partition netlist's function with its RTL: the co-simulation uses the
   partition's RTL on both sides, and the scan shift simulation only shifts; sign-off's equiv and gatesim do.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (its issue 11471), so every stage
