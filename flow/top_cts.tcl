@@ -135,12 +135,22 @@ proc spine_arrivals {corner} {
   return $summary
 }
 
+# The H-tree's 0.16 um wires on M6 and M7 are far faster than the M5 wires that estimate the local trees: in
+# run r13's database the taps came at 238.6 ps on that estimate and at 192.0 ps extracted, while each spine
+# tap's registers came within 10 ps of their estimate, so the spine landed about 40 ps late against the
+# partitions. The taps are measured with the H-tree's own wire: M7's estimate resistance (12.5 ohm/um at its
+# 0.032 um width) scaled to 0.16 um, and 0.20 fF/um, which put r13's taps at 195.3 ps.
+set htree_wire_rc {0.0025 0.20}
 proc tap_arrivals {corner} {
-  global partitions
+  global partitions htree_wire_rc
+  set_wire_rc -clock -resistance [lindex $htree_wire_rc 0] -capacitance [lindex $htree_wire_rc 1]
+  estimate_parasitics -placement
   set times {}
   foreach inst $partitions {
     dict set times [$inst getName] [arrival_ps [$inst getName]/clk $corner]
   }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
   return $times
 }
 

@@ -271,11 +271,81 @@ partition's cell area (1,896) and 2.73% of the top's (3,598; r12 4.38%); floorpl
 control output unknown after both resets. All pass. ``make scan-shift-part`` shifted all four partition chains
 (1,890 flops each, 2,090 cycles) with 0 mismatches.
 
+Trial r14t: the H-tree's taps measured on their own wire
+---------------------------------------------------------
+
+The tree stage's own measure was run again on r13's database, once on the placement estimate and once on
+sign-off's SPEF (a probe script outside the repository that sources the stage's measuring procedures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival at SS, midway early and late (ps)
+     - Estimate, clock wires at M5
+     - Extracted (sign-off's SPEF)
+   * - H-tree taps (mean)
+     - 238.6
+     - 192.0
+   * - Spine core tap's registers (mean)
+     - 489.5
+     - 485.7
+   * - Spine late tap's registers (mean)
+     - 533.5
+     - 542.9
+   * - Spine early tap's registers (mean)
+     - 462.4
+     - 460.3
+
+The spine's trees were estimated within 10 ps, but the H-tree's 0.16 um wires on M6 and M7 came out 46.6 ps
+faster than M5's estimate, so the stage aimed the spine 46.6 ps late against the partitions. With the clock wire
+at M7's resistance scaled to 0.16 um (2.5 ohm/um) and 0.20 fF/um, the same database's taps estimate at 195.3 ps.
+``flow/top_cts.tcl`` now measures the taps with those values and the spine with M5's (commit below). A trial
+took r13's placed top through the tree and route stages in a scratch folder with that change (eight threads;
+no ECO, final stage or sign-off run), extracted it with ``flow/extract.tcl`` and ran flat timing at SS on it
+with the partition's sign-off views (``make flat-timing FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=... FLAT_CORNERS=SS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - Run r13 (after the ECO)
+     - Trial r14t (route stage)
+   * - Taps: estimated in the tree stage / extracted (ps)
+     - 238.0 to 239.1 / 205.1 to 212.2
+     - 198.2 to 199.3 / 202.6 to 211.3
+   * - Spine core / late / early registers, tree-stage measure, extracted (ps)
+     - 485.7 / 542.9 / 460.3
+     - 443.6 / 494.5 / 415.0
+   * - Hold buffers from the tree stage
+     - 3,291
+     - 3,776
+   * - Detailed-route violations
+     - 0 after 6 passes
+     - 0 after 8 passes, 25 minutes
+   * - Insertion delay, flat (ps)
+     - 610.3
+     - 562.2 (met)
+   * - Flop skew, flat (ps)
+     - 164.2
+     - 154.8 (spine 407.4 to 562.2, partitions 443.5 to 530.4)
+   * - Hold, flat (ps)
+     - -0.9
+     - +0.1
+   * - Setup, flat (ps)
+     - -44.2 (after the ECO)
+     - -75.5 before any ECO (the downdate's ``step`` to ``s1_a0``); ``out_tready`` -37.4
+
+Against the partitions' registers' arrival the spine's core tap now lands within 5 ps of its target and the early
+tap within 4 ps, the late one 16 ps past it. Flop skew stays over 100 ps: the spine's early registers (R11's
+capture side, 30 ps early by intent) start at 407.4 ps and its late ones end at 562.2 ps, each tap's registers
+spreading over about 75 ps. The trial's database is not the repository's r13 result; the top's next full run
+takes the change through the ECO, final stage and sign-off.
+
 Next
 ----
 
-* The tree stage: balance the spine on parasitics closer to the routed ones (a clock global route, or estimates
-  calibrated to this run), so that the spine's registers land with the partitions' (flop skew, insertion delay).
+* The top's full run with the tree stage's tap measure of trial r14t, and a narrower spread within each spine tap
+  (flop skew).
 * The output FIFO's clock gate: its enable straight from ``out_tready`` (an RTL change with this run's path as
   its reason) or its clock taken at its registers' arrival.
 * The ECO stage's router against the H-tree's wide wires; the partition's ECO convergence.

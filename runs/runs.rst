@@ -249,3 +249,13 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router); 7 (sign-off routing); 0 (sign-off DRC)
      - 9,615
      - r13_routed_abstract
+   * - r14t
+     - ulc_top, tree stage of the next commit on r13's placed top (trial, scratch folder)
+     - tree and route stages, extracted; flat timing at SS; no ECO, final stage or sign-off run
+     - -75.5 (flat, before any ECO)
+     - -3,968.0
+     - +0.1 (flat, SS)
+     - 0
+     - 0 (router)
+     -
+     - r13_routed_abstract
