@@ -299,7 +299,7 @@ sign-off's SPEF (a probe script outside the repository that sources the stage's 
 The spine's trees were estimated within 10 ps, but the H-tree's 0.16 um wires on M6 and M7 came out 46.6 ps
 faster than M5's estimate, so the stage aimed the spine 46.6 ps late against the partitions. With the clock wire
 at M7's resistance scaled to 0.16 um (2.5 ohm/um) and 0.20 fF/um, the same database's taps estimate at 195.3 ps.
-``flow/top_cts.tcl`` now measures the taps with those values and the spine with M5's (commit below). A trial
+``flow/top_cts.tcl`` now measures the taps with those values and the spine with M5's (commit 5e42614). A trial
 took r13's placed top through the tree and route stages in a scratch folder with that change (eight threads;
 no ECO, final stage or sign-off run), extracted it with ``flow/extract.tcl`` and ran flat timing at SS on it
 with the partition's sign-off views (``make flat-timing FLAT_TOP_NETLIST=... FLAT_TOP_SPEF=... FLAT_CORNERS=SS``):

@@ -26,7 +26,10 @@ ECO stage, the RTL reader (a 'tool:' row) and the levels check; its macros, LVS 
 Power is 234.6 mW with the partitions' own.
 Flat timing on the extracted views of both levels: setup -44.2 ps at SS, hold -0.9 ps at SS and -0.3 ps at FF,
 H-tree tap spread 7.1 ps; flop skew 164.2 ps and insertion delay 610.3 ps miss their targets, from the spine's
-own trees. Every known miss stands in `signoff/pending`. The RTL is frozen at commit 07e976b (see below). The
+own trees. At HEAD the tree stage measures the H-tree's taps on their own wire (commit 5e42614): trial r14t took
+r13's placed top through the tree and route stages with it, and flat timing then gave insertion delay 562.2 ps
+(met), flop skew 154.8 ps and hold +0.1 ps at SS; the top's next full run takes it through the ECO stage and
+sign-off. Every known miss stands in `signoff/pending`. The RTL is frozen at commit 07e976b (see below). The
 testbench figures come from commit a602c16 (`make sim`, eleven runs, all passing, 46.1 s). The layout figures
 name their run in `runs/runs.rst`.
 
@@ -100,10 +103,11 @@ name their run in `runs/runs.rst`.
   flat timing): the gate's clock pin sees the edge 185 ps ahead of the port budget's reference register, and the
   port's wire takes three repeaters; `thr_power` into the detector's `dead` registers -31.6 ps; hold -0.3 ps at
   FF and one slew pin at 323.4 ps (r13).
-- Flop skew (164.2 ps against 100) and insertion delay (610.3 ps against 595) across both levels, from the
-  spine's own trees: the tree stage balanced them on placement estimates to 438 to 547 ps, and routed and
-  extracted they reach 610.3 ps, while the partitions' registers arrive at 446.2 to 531.4 ps; the latest is a
-  late-tap register behind an edge clock gate (r13, record r13).
+- Flop skew (164.2 ps against 100) and insertion delay (610.3 ps against 595) across both levels in r13: the
+  tree stage measured the H-tree's taps on M5's estimate, 46.6 ps slower than their routed 0.16 um wires, and
+  balanced the spine that much late. Trial r14t with the taps measured on their own wire met insertion delay
+  (562.2 ps) and left flop skew at 154.8 ps: the spine's early and late taps, 30 ps either side by design
+  (review finding R11), each spread over about 75 ps (record r13).
 - The sign-off RTL check at both levels: the top's is a 'tool:' row (the RTL reader's alias names); the
   partition's differs on 617 of 7,550 registers that synthesis merged or renamed, and 176 stay undecided,
   while equiv and gatesim pass (r13).
@@ -141,10 +145,9 @@ name their run in `runs/runs.rst`.
   writes its layout before it extracts, and the ECO stage reads its parasitics from a session of their own.
 - The partition's ECO stage stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
   that pin's net and starts again; its four passes did not converge there (r12).
-- The tree stage balances the spine to the partitions on placement estimates, with clock wires at M5's
-  resistance; routed, the spine's trees run mostly on M2 and M3 and came out later than estimated, and the
-  H-tree's 0.16 um wires faster (taps 238 ps estimated, 205.1 to 212.2 ps extracted). Balancing on global-route
-  parasitics, or with estimates calibrated to r13, is the next change to the tree stage.
+- The tree stage estimates every clock wire alike; the taps now use the H-tree's wire values, calibrated once
+  on r13's extracted database (2.5 ohm/um, 0.20 fF/um), and would need measuring again if the H-tree's width or
+  layers change.
 - Flat timing's clock figures (`flow/checks/flat_clocks.tcl`) took the later of the clock's rising and falling
   transitions at each pin until commit c315cb0, though every register takes the rising edge: r13's first
   figures (skew 170.0 ps, insertion 646.6 ps) came from falling transitions; the script now takes the rising one.
