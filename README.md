@@ -13,25 +13,24 @@ of the plan is `doc/design_review.rst`.
 
 The design is not signed off. Run r13 judged the partition rebuilt with the fixes of r12 (commit 79dc80f) by a
 whole recorded `signoff run`, wrote its abstract from the routed and extracted database, and took the top again
-from synthesis on that abstract with the flow of commit 5e081fc; the top's whole recorded run, flat timing
-across both levels, the scan shift simulation and the project's checks then read the final views (record
+from synthesis on that abstract with the flow of commit 5e081fc; the top's whole recorded run, flat timing across
+both levels, the scan shift simulation and the project's checks then read the final views (record
 `runs/r13_routed_abstract.rst`, rows in `runs/signoff.csv`). The partition's run passed 20 checks (gatesim 22 of
-22, equiv, LVS, DRC, routing, power 51.3 mW, IR 0.44%, mutants 93.3%, coverage 100%) and stays open on setup
--38.2 ps at SS, hold -2.3 ps, 50 slew pins and the RTL check's register pairing. The top's run
-passed 20 checks (gatesim 22 of 22, equiv, LVS, DRC with no judged marker, mutants 93.3%, coverage, crossings, clocks, sdc among them); it
+22, equiv, LVS, DRC, routing, power 51.3 mW, IR 0.44%, mutants 93.3%, coverage 100%) and stays open on setup -38.2
+ps at SS, hold -2.3 ps, 50 slew pins and the RTL check's register pairing. The top's run passed 20 checks (gatesim
+22 of 22, equiv, LVS, DRC with no judged marker, mutants 93.3%, coverage, crossings, clocks, sdc among them); it
 fails on IR drop (4.31% at the partitions' nodes, a 'tool:' row: the analysis takes each partition's current in at
-the middle of its pin straps; the project's share check stands in and passes at 1.18%) and stays open on setup -65.2 ps at SS (`out_tready` into the
-output FIFO's clock gate), hold -0.3 ps at FF, one slew pin, seven routing markers beside the H-tree after the
-ECO stage, the RTL reader (a 'tool:' row) and the levels check; its macros, LVS and DRC rows of r12 are closed.
-Power is 234.6 mW with the partitions' own.
-Flat timing on the extracted views of both levels: setup -44.2 ps at SS, hold -0.9 ps at SS and -0.3 ps at FF,
-H-tree tap spread 7.1 ps; flop skew 164.2 ps and insertion delay 610.3 ps miss their targets, from the spine's
-own trees. At HEAD the tree stage measures the H-tree's taps on their own wire (commit 5e42614): trial r14t took
-r13's placed top through the tree and route stages with it, and flat timing then gave insertion delay 562.2 ps
-(met), flop skew 154.8 ps and hold +0.1 ps at SS; the top's next full run takes it through the ECO stage and
-sign-off. Every known miss stands in `signoff/pending`. The RTL is frozen at commit 07e976b (see below). The
-testbench figures come from commit a602c16 (`make sim`, eleven runs, all passing, 46.1 s). The layout figures
-name their run in `runs/runs.rst`.
+the middle of its pin straps; the project's share check stands in and passes at 1.18%) and stays open on setup
+-65.2 ps at SS (`out_tready` into the output FIFO's clock gate), hold -0.3 ps at FF, one slew pin, seven routing
+markers beside the H-tree after the ECO stage, the RTL reader (a 'tool:' row) and the levels check; its macros,
+LVS and DRC rows of r12 are closed. Power is 234.6 mW with the partitions' own. Flat timing on the extracted views
+of both levels: setup -44.2 ps at SS, hold -0.9 ps at SS and -0.3 ps at FF, H-tree tap spread 7.1 ps; flop skew
+164.2 ps and insertion delay 610.3 ps miss their targets, from the spine's own trees. At HEAD the tree stage
+measures the H-tree's taps on their own wire (commit 5e42614): trial r14t took r13's placed top through the tree
+and route stages with it, and flat timing then gave insertion delay 562.2 ps (met), flop skew 154.8 ps and hold
++0.1 ps at SS; the top's next full run takes it through the ECO stage and sign-off. Every known miss stands in
+`signoff/pending`. The RTL is frozen at commit 07e976b (see below). The testbench figures come from commit a602c16
+(`make sim`, eleven runs, all passing, 46.1 s). The layout figures name their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
