@@ -40,7 +40,6 @@ module ulc_out_fifo
   logic [POINTER_BITS:0] read_pointer;
   logic not_empty;
   logic load;
-  logic output_clk;
 
   // tlast flags
   always_ff @(posedge clk) begin
@@ -92,18 +91,16 @@ module ulc_out_fifo
   end
 
   // output register
+  // Its data register takes a load enable on the free clock rather than a clock gate: out_tready reaches the
+  // enable 405 ps into the cycle, and a clock gate is clocked at the root of its own subtree, ahead of the
+  // registers, which took 185 ps from that path (setup -65.2 ps at SS in run r13).
   assign not_empty = (write_pointer != read_pointer);
   assign load = ~out_tvalid | out_tready;
 
-  ulc_clock_gate u_output_gate (
-    .clk    (clk),
-    .enable (load & not_empty),
-    .scan_en(scan_en),
-    .gclk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    out_tdata <= head_entry[WORD_BITS-1:0];
+  always_ff @(posedge clk) begin
+    if (load & not_empty) begin
+      out_tdata <= head_entry[WORD_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
