@@ -2,14 +2,17 @@
 #
 # Repair reads the routed wires' parasitics, extracted in a session of their own (flow/extract.tcl), since
 # extraction breaks wires that the router then finds open: slew and capacitance first, then setup and hold
-# at both corners. Cells that the repair leaves alone keep their places; new and resized cells are legalized
+# at both corners. Setup repair swaps threshold-voltage flavours first, which keeps a cell's footprint, pins
+# and wires, and only then resizes and buffers. Cells that the repair leaves alone keep their places; new and
+# resized cells are legalized
 # around them. The nets whose cells or pins changed lose their wires, get new guides from the global router's
 # incremental mode, and are routed again; the router keeps every other wire in its first passes and then
 # works on what is left. The stage keeps what the router leaves for the sign-off run's routing and DRC
 # checks, as the route stage does.
 #
 # LEVEL is part or top. The design comes from 6_route.odb in OUT_DIR, its parasitics from 6_route.spef,
-# and the result goes to 6_eco.odb.
+# and the result goes to 6_eco.odb. ECO_SIGNAL_LAYERS bounds the changed nets' routes, and ECO_SETUP_MARGIN
+# and ECO_HOLD_MARGIN (ps) are the repair's margins over the extracted slack.
 
 set level $::env(LEVEL)
 if {$level eq "top"} {
@@ -33,7 +36,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_back_end_parasitics
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+# At the top the stage's nets stay below M6: its router reads the H-tree's 0.16 um wires on M6 and M7 back at
+# the default width, and routed two nets within the tree's spacing of its bar (run r13, 7 markers).
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}]
 set reports $out/reports
 file mkdir $reports
@@ -54,7 +59,9 @@ proc cell_states {} {
       set net [$iterm getNet]
       lappend nets [expr {$net eq "NULL" ? "-" : [$net getName]}]
     }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    # the master's name without its flavour, since flavours share footprint and pins
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set states [$inst getName] [list $footprint [$inst getLocation] $nets [[$inst getMaster] getName]]
   }
   return $states
 }
@@ -68,8 +75,13 @@ global_route -start_incremental
 # Buffer removal stays off: merging a removed buffer's two nets needs global routes for both, and the
 # routed top's nets have only their wires (GRT-0703 in the first pass).
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -setup_margin 0
+report_corner_slack $reports/6_eco.after_design.rpt
+# Threshold-voltage swaps first: a cell's flavours share their footprint and pins, so a swap keeps its wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
+report_corner_slack $reports/6_eco.after_vt.rpt
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+report_corner_slack $reports/6_eco.after_setup.rpt
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 set repaired [cell_states]
 
 # Only new and resized cells are legalized: the others are locked in place meanwhile.
@@ -92,9 +104,14 @@ check_placement -verbose
 set after [cell_states]
 set touched {}
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $after $name] 0 2]} {
+    incr swapped
+    continue
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -114,7 +131,7 @@ set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr open }
 }
-puts "eco: $changed cells added, changed or moved, $removed removed, [dict size $touched] nets cleared by the stage, $open nets to route"
+puts "eco: $swapped cells swapped to another flavour in place, $changed cells added, changed or moved, $removed removed, [dict size $touched] nets cleared by the stage, $open nets to route"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the stage did not clear,
 # beside a cell that moved (the partition, run r12). That net loses its wires too, and the router starts

@@ -3,7 +3,7 @@ PART_BACK_THREADS := $(PART_THREADS)
 PART_SETUP_MARGIN_PS := 10
 PART_HOLD_MARGIN_PS := 10
 
-.PHONY: part-cts part-route part-eco part-final
+.PHONY: part-cts part-route part-eco part-swap part-final
 
 part_back_environment = $(part_environment) THREADS=$(PART_BACK_THREADS) \
   SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) CLOCK_LAYERS=$(PART_CLOCK_LAYERS) \
@@ -43,22 +43,44 @@ part-route: $(PART_DIR)/6_route.odb
 
 # Timing repair on the routed partition's extracted parasitics, and routing of what it changed. Its
 # router's first passes route only the nets that the stage cleared and leave every other wire alone.
-PART_ECO_ROUTE_PASSES := 4
+PART_ECO_ROUTE_PASSES := 10
+PART_ECO_SETUP_MARGIN_PS := 10
+PART_ECO_HOLD_MARGIN_PS := 3
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_route.odb flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/setup.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES))
+	$(call content_stamp,$(PART_DIR)/6_route.odb flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/setup.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SETUP_MARGIN_PS) $(PART_ECO_HOLD_MARGIN_PS))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	# the routed database's parasitics, extracted in a session of their own
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(PART_BACK_THREADS) ODB=$(PART_DIR)/6_route.odb SPEF=$(PART_DIR)/6_route.spef \
 	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/extract.tcl \
 	  > $(PART_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.extract.log; exit 1; }
-	$(part_back_environment) LEVEL=part ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
+	$(part_back_environment) LEVEL=part ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) \
+	  ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
 	  > $(PART_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_eco.log; exit 1; }
 	@cat $(PART_DIR)/reports/6_eco.before.rpt $(PART_DIR)/reports/6_eco.summary.rpt
 	@grep "^eco:" $(PART_DIR)/logs/6_eco.log
 
 part-eco: $(PART_DIR)/6_eco.odb
+
+# Timing repair by threshold-voltage swaps on the routed partition's extracted parasitics: no cell moves and
+# no wire changes, since the routing ECO above does not converge on the partition (flow/vt_swap.tcl).
+PART_SWAP_SETUP_MARGIN_PS := 10
+
+$(PART_DIR)/6_swap.inputs: $(PART_DIR)/6_route.odb FORCE
+	$(call content_stamp,$(PART_DIR)/6_route.odb flow/extract.tcl flow/vt_swap.tcl flow/corners.tcl flow/setup.tcl $(part_sdc),$(part_back_settings) $(PART_SWAP_SETUP_MARGIN_PS))
+
+$(PART_DIR)/6_swap.odb: $(PART_DIR)/6_swap.inputs
+	# the routed database's parasitics, extracted in a session of their own
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(PART_BACK_THREADS) ODB=$(PART_DIR)/6_route.odb SPEF=$(PART_DIR)/6_route.spef \
+	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/extract.tcl \
+	  > $(PART_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.extract.log; exit 1; }
+	$(part_back_environment) SWAP_SETUP_MARGIN=$(PART_SWAP_SETUP_MARGIN_PS) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/vt_swap.tcl \
+	  > $(PART_DIR)/logs/6_swap.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_swap.log; exit 1; }
+	@cat $(PART_DIR)/reports/6_swap.before.rpt $(PART_DIR)/reports/6_swap.summary.rpt
+	@grep "^vt_swap:" $(PART_DIR)/logs/6_swap.log
+
+part-swap: $(PART_DIR)/6_swap.odb
 
 # fill, final views, GDS and a picture
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -66,9 +88,10 @@ part_gds_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VT),$(
   $(foreach macro,$(PART_MACROS),$(ASAP7)/lef/$(macro).lef)
 part_gds_cells = $(foreach vt,$(PART_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
-# The final stage reads the route stage's database: on the partition the ECO's first three passes left
-# 2,291 violations and its fourth was stopped at 70% with 1,839 (run r12), where the route stage had none.
-PART_ROUTED_STAGE := 6_route
+# The final stage reads the swap stage's database: on the partition the routing ECO's first three passes
+# left 2,291 violations and its fourth was stopped at 70% with 1,839 (run r12), where the route stage had
+# none, and on run r13's database its first pass stood at 1,795 at 60%.
+PART_ROUTED_STAGE := 6_swap
 
 $(PART_DIR)/6_final.inputs: $(PART_DIR)/$(PART_ROUTED_STAGE).odb FORCE
 	$(call content_stamp,$< flow/part_final.tcl flow/part_gds.py flow/image.tcl flow/setup.tcl,$(part_back_settings))

@@ -45,16 +45,21 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 
 top-route: $(TOP_DIR)/6_route.odb
 
-# timing repair on the routed top's extracted parasitics, and routing of what it changed
+# timing repair on the routed top's extracted parasitics, and routing of what it changed, below the H-tree's
+# layers
+TOP_ECO_SIGNAL_LAYERS := M2-M5
+TOP_ECO_SETUP_MARGIN_PS := 10
+TOP_ECO_HOLD_MARGIN_PS := 3
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/corners.tcl flow/top_kit.tcl $(top_sdc),$(top_route_settings))
+	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/corners.tcl flow/top_kit.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	# the routed database's parasitics, extracted in a session of their own
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(TOP_THREADS) ODB=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef \
 	  openroad -exit -no_splash -threads $(TOP_THREADS) flow/extract.tcl \
 	  > $(TOP_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_route.extract.log; exit 1; }
-	$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES) openroad -exit -no_splash -threads $(TOP_THREADS) flow/eco.tcl \
+	$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(TOP_ECO_SIGNAL_LAYERS) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(TOP_THREADS) flow/eco.tcl \
 	  > $(TOP_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_eco.log; exit 1; }
 	@cat $(TOP_DIR)/reports/6_eco.before.rpt $(TOP_DIR)/reports/6_eco.summary.rpt
 	@grep "^eco:" $(TOP_DIR)/logs/6_eco.log
