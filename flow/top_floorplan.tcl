@@ -65,6 +65,15 @@ set gram_keepout 2.16
 set spine_width_for_area [expr {$spine_cell_area / $utilization / $die_height}]
 set spine_width [snap_up [expr {max($spine_width_for_area, $gram_width + $gram_keepout)}] $site_width]
 
+# The die outline was fixed at RTL freeze (commit 07e976b), when the spine's 9,424.4 um2 at 56% gave 45.468 um.
+# A later RTL change keeps that outline while the spine's starting utilization stays within 1.5 points of
+# 56%, the floorplan check's tolerance; past that the stage stops. The width from the area is still reported.
+set frozen_spine_width 45.468
+if {$spine_cell_area / ($frozen_spine_width * $die_height) > $utilization + 0.015} {
+  error "floorplan: the spine's [format %.1f $spine_cell_area] um2 outgrow the frozen outline's $frozen_spine_width um"
+}
+set spine_width $frozen_spine_width
+
 # vertical tracks, as the kit lays them from the die's origin
 proc x_tracks {layer} {
   global kit
