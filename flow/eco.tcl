@@ -36,8 +36,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_back_end_parasitics
-# At the top the stage's nets stay below M6: its router reads the H-tree's 0.16 um wires on M6 and M7 back at
-# the default width, and routed two nets within the tree's spacing of its bar (run r13, 7 markers).
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}]
 set reports $out/reports

@@ -45,9 +45,11 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 
 top-route: $(TOP_DIR)/6_route.odb
 
-# timing repair on the routed top's extracted parasitics, and routing of what it changed, below the H-tree's
-# layers
-TOP_ECO_SIGNAL_LAYERS := M2-M5
+# timing repair on the routed top's extracted parasitics, and routing of what it changed
+# Bounding the changed nets below the H-tree's layers (M2-M5), against the router's reading of the tree's
+# 0.16 um wires at the default width, made the incremental global route take up the clock port's net, and
+# detailed routing stopped (DRT-0415, net clk already has routes) in a trial on r14's first routed top.
+TOP_ECO_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 TOP_ECO_SETUP_MARGIN_PS := 10
 TOP_ECO_HOLD_MARGIN_PS := 3
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
