@@ -2,8 +2,8 @@
 #
 # Repair reads the routed wires' parasitics, extracted in a session of their own (flow/extract.tcl), since
 # extraction breaks wires that the router then finds open: slew and capacitance first, then setup and hold
-# at both corners. Setup repair swaps threshold-voltage flavours first, which keeps a cell's footprint, pins
-# and wires, and only then resizes and buffers. Cells that the repair leaves alone keep their places; new and
+# at both corners. Setup repair swaps threshold-voltage flavours first, which keeps a cell's footprint and
+# place, and only then resizes and buffers. Cells that the repair leaves alone keep their places; new and
 # resized cells are legalized
 # around them. The nets whose cells or pins changed lose their wires, get new guides from the global router's
 # incremental mode, and are routed again; the router keeps every other wire in its first passes and then
@@ -74,7 +74,9 @@ global_route -start_incremental
 # routed top's nets have only their wires (GRT-0703 in the first pass).
 repair_design
 report_corner_slack $reports/6_eco.after_design.rpt
-# Threshold-voltage swaps first: a cell's flavours share their footprint and pins, so a swap keeps its wires.
+# Threshold-voltage swaps first: a cell's flavours share their footprint and pins, so a swapped cell stays in
+# place. In this session the global router's incremental mode drops a swapped cell's nets' wires, and the
+# router joins them again with the rest (the partition's swap stage, flow/vt_swap.tcl, keeps them).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
 report_corner_slack $reports/6_eco.after_vt.rpt
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal

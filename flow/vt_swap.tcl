@@ -7,10 +7,49 @@
 # therefore repairs setup by swaps alone, and each pin over the slew limit by swapping its net's driver to
 # SLVT. Hold needs added cells and keeps the route stage's figure.
 #
-# The design comes from 6_route.odb in OUT_DIR and its parasitics from 6_route.spef (flow/extract.tcl); the
-# result goes to 6_swap.odb. SWAP_SETUP_MARGIN (ps) is the setup repair's margin.
+# The stage runs in two sessions. SWAP_PHASE=choose times the design from 6_route.odb in OUT_DIR with its
+# parasitics from 6_route.spef (flow/extract.tcl), chooses the swaps and writes them to 6_swap.list, and writes
+# no database: with the timing tools loaded, a master swap marks the cell's nets for the global router, which
+# stopped on signal 11 outside its incremental mode and inside it dropped the nets' wires (500 nets open in
+# the first sign-off run of the stage, r14). SWAP_PHASE=apply then reads 6_route.odb alone, swaps the masters
+# in the database, checks that every net keeps its wire, and writes 6_swap.odb. SWAP_SETUP_MARGIN (ps) is the
+# setup repair's margin.
 
 source [file dirname [info script]]/setup.tcl
+set reports $out/reports
+file mkdir $reports
+
+if {$::env(SWAP_PHASE) eq "apply"} {
+  read_db $out/6_route.odb
+  set block [ord::get_db_block]
+  proc wired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getWire] ne "NULL"} { incr count }
+    }
+    return $count
+  }
+  set wired [wired_nets]
+  set handle [open $out/6_swap.list]
+  set swaps 0
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "vt_swap: no cell $name or master $master_name" }
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} old_footprint
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} new_footprint
+    if {$old_footprint ne $new_footprint} { error "vt_swap: $name would change footprint to $master_name" }
+    $inst swapMaster $master
+    incr swaps
+  }
+  close $handle
+  if {[wired_nets] != $wired} { error "vt_swap: [expr {$wired - [wired_nets]}] nets lost their wires" }
+  puts "vt_swap: $swaps masters swapped in the database, $wired nets keep their wires"
+  write_db $out/6_swap.odb
+  exit
+}
+
 source [file dirname [info script]]/corners.tcl
 set_thread_count $::env(THREADS)
 read_corner_libraries
@@ -23,8 +62,6 @@ set_back_end_parasitics
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_route.spef
 }
-set reports $out/reports
-file mkdir $reports
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}]
 report_corner_slack $reports/6_swap.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/6_swap.before.electrical.rpt
@@ -98,6 +135,12 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $masters] != [llength [$block getInsts]]} { error "vt_swap: cells were removed" }
 puts "vt_swap: $changes cells swapped to another flavour, $slew_swaps of them for slew"
+set handle [open $out/6_swap.list w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} { puts $handle [list [$inst getName] $master] }
+}
+close $handle
 
 # slack on the routed wires' parasitics again
 foreach corner {slow fast} {
@@ -108,4 +151,3 @@ report_check_types -max_slew -max_capacitance -violators > $reports/6_swap.elect
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/6_swap.setup.paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_swap.hold.rpt
-write_db $out/6_swap.odb

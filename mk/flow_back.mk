@@ -75,10 +75,13 @@ $(PART_DIR)/6_swap.odb: $(PART_DIR)/6_swap.inputs
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(PART_BACK_THREADS) ODB=$(PART_DIR)/6_route.odb SPEF=$(PART_DIR)/6_route.spef \
 	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/extract.tcl \
 	  > $(PART_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.extract.log; exit 1; }
-	$(part_back_environment) SWAP_SETUP_MARGIN=$(PART_SWAP_SETUP_MARGIN_PS) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/vt_swap.tcl \
+	# the swaps chosen on the timing, then made in a session with the database alone
+	$(part_back_environment) SWAP_PHASE=choose SWAP_SETUP_MARGIN=$(PART_SWAP_SETUP_MARGIN_PS) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/vt_swap.tcl \
 	  > $(PART_DIR)/logs/6_swap.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_swap.log; exit 1; }
+	$(part_back_environment) SWAP_PHASE=apply openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/vt_swap.tcl \
+	  > $(PART_DIR)/logs/6_swap.apply.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_swap.apply.log; exit 1; }
 	@cat $(PART_DIR)/reports/6_swap.before.rpt $(PART_DIR)/reports/6_swap.summary.rpt
-	@grep "^vt_swap:" $(PART_DIR)/logs/6_swap.log
+	@grep -h "^vt_swap:" $(PART_DIR)/logs/6_swap.log $(PART_DIR)/logs/6_swap.apply.log
 
 part-swap: $(PART_DIR)/6_swap.odb
 
