@@ -560,6 +560,23 @@ simulation and wired the partitions' scan chains to the top's ``scan_out``. From
 reason from a report, a review or a failing test, and the die outline given under Floorplan joins the
 specification's limits as a goal.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 1aa6753
+     - The output FIFO's data register takes a load enable on the free clock instead of a clock gate.
+     - The top's sign-off run r13: ``out_tready`` into the gate's enable missed setup by 65.2 ps at SS, since a
+       clock gate is clocked ahead of its registers and the port's data comes 405 ps into the cycle.
+
+The change adds 107.8 um2 to the spine (9,532.2 um2). The die outline below stays as fixed at the freeze, and
+the spine's starting utilization rises from 56.0% to 56.6%, within the floorplan check's 1.5 points.
+
 Floorplan
 ---------
 

@@ -11,8 +11,8 @@ ulc_part,excepted_endpoints,8
 ulc_part,exceptions,6
 ulc_part,hold_slack_ns,-0.002306
 ulc_part,period_ns,0.9042
-ulc_part,power_mw,51.3429
-ulc_part,setup_slack_ns,-0.038217
+ulc_part,power_mw,51.3487
+ulc_part,setup_slack_ns,0.010091
 ulc_part,synth_cells,59673
 ulc_part,timed_endpoints,32248
 ulc_part,wire_length_um,469909

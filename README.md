@@ -192,7 +192,8 @@ floorplan and scan check, and `signoff run --early` on both levels.
 | `make part-check-floorplan` | the placed partition against the floorplan and scan targets |
 | `make top-place` | partition abstract, top synthesis, floorplan, power grid and placement in `build/ulc_top/` |
 | `make part-cts part-route part-final` | the partition's clock tree, routing, fill, GDS and extracted views |
-| `make part-eco top-eco` | timing repair on a routed level's parasitics (extracted in a session of their own), then routing of what changed; the top's final stage reads it, the partition's reads the route stage (r12) |
+| `make part-swap` | the partition's timing repair by threshold-voltage swaps on its routed database and extracted parasitics: no cell moves and no wire changes; its final stage reads it |
+| `make part-eco top-eco` | timing repair on a routed level's parasitics (extracted in a session of their own), then routing of what changed; the top's final stage reads it, while on the partition its routing did not converge (r12) |
 | `make top-cts top-route top-final` | the top's H-tree and spine trees, routing, fill and GDS |
 | `make checks` | the project's own checks of SLVT, hold buffers, floorplan, partial-sum hop, four-state simulation, IR shares |
 | `make scan-shift` | the scan shift simulation of both levels' final netlists |
