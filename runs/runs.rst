@@ -259,3 +259,43 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      -
      - r13_routed_abstract
+   * - r14p
+     - ulc_part, 659f0a8 (swap stage in one session)
+     - swap stage to GDS; sign-off run stopped after 30 minutes
+     - +10.1 (swap stage's estimate)
+     - 0
+     - -11.7 (flow's view)
+     - 0
+     - lvs: 500 and more nets open
+     - 8,513
+     - r14_swaps_and_tree
+   * - r14e
+     - ulc_top, 1aa6753 on r13's abstract, die 355.752 um wide (trial, scratch folder for the ECO)
+     - floorplan to route; ECO stage stopped in detailed routing (DRT-0415, changed nets bound to M2-M5)
+     - -37.7 (ECO's estimate before routing)
+     - -2,816.0
+     - +1.8 at FF
+     - 0
+     - 0 (route stage)
+     -
+     - r14_swaps_and_tree
+   * - r14a
+     - ulc_part, 5bdba2d
+     - swap stage, final stage and abstract; whole sign-off run, recorded
+     - +10.1 (extracted)
+     - 0
+     - -2.3 at SS, -0.9 at FF
+     - 0 / 0
+     - 0 (router); 0 (sign-off DRC)
+     - 8,513
+     - r14_swaps_and_tree
+   * - r14b
+     - ulc_top, 5bdba2d on r14a's abstract
+     - synthesis to GDS through the ECO stage; whole sign-off run, recorded; flat timing
+     - -19.1 (extracted)
+     - -139.2
+     - met (flat: +0.1 at SS, +0.8 at FF)
+     - 0
+     - 0 (router); 0 (sign-off DRC)
+     - 9,755
+     - r14_swaps_and_tree

@@ -11,26 +11,26 @@ of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is not signed off. Run r13 judged the partition rebuilt with the fixes of r12 (commit 79dc80f) by a
-whole recorded `signoff run`, wrote its abstract from the routed and extracted database, and took the top again
-from synthesis on that abstract with the flow of commit 5e081fc; the top's whole recorded run, flat timing across
-both levels, the scan shift simulation and the project's checks then read the final views (record
-`runs/r13_routed_abstract.rst`, rows in `runs/signoff.csv`). The partition's run passed 20 checks (gatesim 22 of
-22, equiv, LVS, DRC, routing, power 51.3 mW, IR 0.44%, mutants 93.3%, coverage 100%) and stays open on setup -38.2
-ps at SS, hold -2.3 ps, 50 slew pins and the RTL check's register pairing. The top's run passed 20 checks (gatesim
-22 of 22, equiv, LVS, DRC with no judged marker, mutants 93.3%, coverage, crossings, clocks, sdc among them); it
-fails on IR drop (4.31% at the partitions' nodes, a 'tool:' row: the analysis takes each partition's current in at
-the middle of its pin straps; the project's share check stands in and passes at 1.18%) and stays open on setup
--65.2 ps at SS (`out_tready` into the output FIFO's clock gate), hold -0.3 ps at FF, one slew pin, seven routing
-markers beside the H-tree after the ECO stage, the RTL reader (a 'tool:' row) and the levels check; its macros,
-LVS and DRC rows of r12 are closed. Power is 234.6 mW with the partitions' own. Flat timing on the extracted views
-of both levels: setup -44.2 ps at SS, hold -0.9 ps at SS and -0.3 ps at FF, H-tree tap spread 7.1 ps; flop skew
-164.2 ps and insertion delay 610.3 ps miss their targets, from the spine's own trees. At HEAD the tree stage
-measures the H-tree's taps on their own wire (commit 5e42614): trial r14t took r13's placed top through the tree
-and route stages with it, and flat timing then gave insertion delay 562.2 ps (met), flop skew 154.8 ps and hold
-+0.1 ps at SS; the top's next full run takes it through the ECO stage and sign-off. Every known miss stands in
-`signoff/pending`. The RTL is frozen at commit 07e976b (see below). The testbench figures come from commit a602c16
-(`make sim`, eleven runs, all passing, 46.1 s). The layout figures name their run in `runs/runs.rst`.
+The design is not signed off. Run r14 took three changes through both levels (record
+`runs/r14_swaps_and_tree.rst`, rows in `runs/runs.rst` and `runs/signoff.csv`): the partition's timing repair by
+threshold-voltage swaps on its routed database (`make part-swap`, commit 5bdba2d), the output FIFO's data register
+on a load enable instead of a clock gate (RTL commit 1aa6753, after the freeze, for r13's `out_tready` setup
+miss), and the tree stage's measure of the H-tree's taps on their own wire (commit 5e42614). The partition's
+whole recorded run (r14a, commit 5bdba2d) ended `SIGNOFF OPEN` with 24 checks passing: setup is met at +10.1 ps
+(r13: -38.2 ps), while hold (-2.3 ps at SS, -0.9 ps at FF), 16 slew pins and the RTL check's register pairing stay
+open. The top was built again from synthesis on the new abstract with the flow of commit 5bdba2d, and its whole
+recorded run (r14b) ended `SIGNOFF FAIL` with 21 checks passing (gatesim 22 of 22, equiv, LVS, DRC with no
+judged marker, routing, power 235.0 mW, mutants 93.3%, coverage among them): setup is -19.1 ps at SS (r13: -65.2
+ps) and hold is met; it failed on sign-off's size count (51,142 cells against 51,000) and on clock-path slew at TT
+(12 pins), both new and now in `signoff/pending`, and on the electrical and routing rows of r13, which nothing
+failed under any more and which are gone; the RTL reader's and the IR analysis's 'tool:' rows, tried again with
+signoff 1.6d, stand as before. Flat timing across both levels on the extracted views meets flop skew (96.1 ps;
+r13: 164.2 ps), insertion delay (540.1 ps; r13: 610.3 ps), the H-tree's tap spread (2.0 ps) and hold (+0.1 ps at
+SS, +0.8 ps at FF), and misses setup by 32.9 ps at SS: input ports into the load router and the lanes' entry
+clock gates, and the downdate's `step` registers. Every known miss stands in `signoff/pending`. The RTL is frozen
+at commit 07e976b with one change since, listed with its reason in the plan's section RTL freeze, and the die
+outline stays as fixed at the freeze. The testbench figures come from commit 1aa6753 (`make sim`, eleven runs,
+all passing, 38.4 s). The layout figures name their run in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,21 +38,21 @@ and route stages with it, and flat timing then gave insertion delay 562.2 ps (me
 | Combining MACs a partition | 3 to 4, nearest 28,000 cells | 3 | r01 |
 | Corrected weights after a fault flag | within 24,000 clocks | 19,936 | test=workload, 11c02bd |
 | Second of two chains flagged together | stated bound 43,224 clocks | 39,870 | test=faults, 11c02bd |
-| Line and branch coverage | at least 90% each | top 99.87% and 99.67%, partition 100% and 100%; sign-off's coverage check passes at both levels | r13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 93.3% (95.0% in control), partition 93.3% (100% in control); sign-off's mutants check passes at both levels | r13 |
-| Setup and hold at SS and FF, routed, both modes | slack at least 0 | partition routed and extracted: setup -38.2 ps at SS, hold -2.3 ps at SS and -0.9 ps at FF; top with the routed partition's views: setup -65.2 ps at SS (-44.2 ps flat), hold +3.1 ps at SS and -0.3 ps at FF | r13 |
+| Line and branch coverage | at least 90% each | top 99.87% and 99.67%, partition 100% and 100%; sign-off's coverage check passes at both levels | r14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 93.3% (95.0% in control), partition 93.3% (100% in control); sign-off's mutants check passes at both levels | r14 |
+| Setup and hold at SS and FF, routed, both modes | slack at least 0 | partition routed and extracted: setup +10.1 ps at SS, hold -2.3 ps at SS and -0.9 ps at FF; top with the routed partition's views: setup -19.1 ps at SS (-32.9 ps flat), hold met at SS and FF | r14 |
 | Cells in a partition, synthesized | estimate 28,000; limit 56,000 (1.5 times for a netlist) | 59,673 (sign-off's size check passes) | r10 |
-| Cells at the top, synthesized | estimate 17,000; limit 34,000 (1.5 times for a netlist) | 52,571 (sign-off's size check passes) | r10 |
-| Starting utilization | 56% | partition 56.2%, spine 56.0% (`make checks`) | r13 |
-| Channels between partitions and spine | at most 12 um, plain | 5.4 to 5.508 um, no logic cell in them (`make checks`) | r13 |
-| SLVT share of cells | at most 28% | partition 1.0%, top 1.6%, final netlists (`make checks`) | r13 |
-| Hold buffers | under 10% of cell area | partition 1.62% (1,896 buffers), top 2.73% (3,598), final netlists (`make checks`) | r13 |
-| Flop skew across the hierarchy | at most 100 ps | 164.2 ps at SS on extracted views (`make flat-timing`, rising edge): partitions' registers at 446.2 to 531.4 ps, the spine's at 456.2 to 610.3 ps | r13 |
-| Insertion delay | at most 595 ps | 610.3 ps at SS on extracted views (`make flat-timing`, rising edge), at a spine register of the late tap behind a clock gate; the partitions' latest 531.4 ps | r13 |
-| H-tree tap spread | within 20 ps at SS | 7.1 ps on extracted views across both levels (taps at 205.1 to 212.2 ps at SS, `make flat-timing`) | r13 |
-| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.36% on VDD and 0.44% on VSS over its own grid; top 0.82% and 0.62% at its own cells, sum 1.18% and 1.06% (`make checks-ir`, standing in for the top run's figure, 3.76% and 4.31% at the partitions' nodes, a 'tool:' row in `signoff/pending`) | r13 |
-| Partial-sum hop | register to register, only wire and buffers | met on the final netlists (`checks/ps_hop.py`) | r13 |
-| Flat timing across both levels | met at SS and FF | extracted views of both sign-off runs (`make flat-timing`): setup -44.2 ps at SS in func (368.9 ps in shift), hold -0.9 ps at SS and -0.3 ps at FF in both modes | r13 |
+| Cells at the top, synthesized | estimate 17,000; limit 34,000 (1.5 times for a netlist) | 53,726 in all, 51,142 counted by sign-off's size check (buffers and ties aside), over its 51,000: a miss | r14 |
+| Starting utilization | 56% | partition 56.2%, spine 56.6% in the die outline fixed at freeze (`make checks`) | r14 |
+| Channels between partitions and spine | at most 12 um, plain | 5.4 to 5.508 um, no logic cell in them (`make checks`) | r14 |
+| SLVT share of cells | at most 28% | partition 1.4%, top 1.6%, final netlists (`make checks`) | r14 |
+| Hold buffers | under 10% of cell area | partition 1.62% (1,896 buffers), top 3.32% (4,445), final netlists (`make checks`) | r14 |
+| Flop skew across the hierarchy | at most 100 ps | 96.1 ps at SS on extracted views (`make flat-timing`, rising edge): partitions' registers at 450.6 to 530.1 ps, the spine's at 443.9 to 540.1 ps | r14 |
+| Insertion delay | at most 595 ps | 540.1 ps at SS on extracted views (`make flat-timing`, rising edge), at a spine register of the late tap behind a clock gate; the partitions' latest 530.1 ps | r14 |
+| H-tree tap spread | within 20 ps at SS | 2.0 ps on extracted views across both levels (taps at 209.3 to 211.3 ps at SS, `make flat-timing`) | r14 |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.36% on VDD and 0.44% on VSS over its own grid; top 0.76% and 0.78% at its own cells, sum 1.12% and 1.22% (`make checks-ir`, standing in for the top run's figure, 3.76% and 4.31% at the partitions' nodes, a 'tool:' row in `signoff/pending`) | r14 |
+| Partial-sum hop | register to register, only wire and buffers | met on the final netlists (`checks/ps_hop.py`) | r14 |
+| Flat timing across both levels | met at SS and FF | extracted views of both sign-off runs (`make flat-timing`): setup -32.9 ps at SS in func (378.8 ps in shift), hold +0.1 ps at SS and +0.8 ps at FF in both modes | r14 |
 
 ### Closed
 
@@ -65,56 +65,61 @@ and route stages with it, and flat timing then gave insertion delay 562.2 ps (me
   (four a partition, four in the spine on `clk`, one on `ring_clk`, 21 at the top) and reordered by clock leaf
   after each tree. `make scan-shift` shifts a pattern through every chain of a level's final netlist in Icarus,
   the top with its four partition copies linked in, and fails on a chain that is cut. It passes on the routed
-  partition of r13 (4 chains of 1,890 flops, 2,090 cycles) and the routed top of r13 (21 chains, 2,958 cycles).
+  partition of r14 (4 chains of 1,890 flops, 2,090 cycles) and the routed top of r14 (21 chains, 2,958 cycles).
 - The project's own checks (`make checks`, `make flat-timing`, `make scan-shift`), each seen to fail on a bad
   input (`make checks-selftest`, `make flat-selftest`, `scan_shift.py --break-chain`).
 - The partition routes without violations: 0 after 8 passes in 76 minutes (rebuilt in r12), where r11 left 567
   after 24 passes. The spine-facing inputs carry the 30 ps minimum delay that the spine's late launch gives them
   (review finding R11), which halved the hold buffers crowding its south-east corner.
 - The top's H-tree (0.16 um wires on M6 and M7, the layers' first wide width), its spine taps with the useful
-  skew of review finding R11, and its routing: 0 router violations after 6 passes in 31 minutes (r13). The ECO
-  stage (`flow/eco.tcl`) repairs the routed top on parasitics extracted in a session of its own and routes what
-  it changed with 0 router violations (r13: hold from -3.8 to -0.3 ps at FF, TNS from -1,255 to -650 ps).
+  skew of review finding R11, and its routing: 0 router violations after 8 passes in 25 minutes (r14). The ECO
+  stage (`flow/eco.tcl`) repairs the routed top on parasitics extracted in a session of its own, swapping
+  threshold-voltage flavours first, and routes what it changed with 0 router violations (r14: setup from -63.0
+  to -18.5 ps and hold from -17.5 to +4.9 ps at SS on its own extraction).
+- Flop skew (96.1 ps) and insertion delay (540.1 ps) across both levels, and the H-tree's taps within 2.0 ps, on
+  the sign-off runs' extracted views (r14): the tree stage now measures the taps on the H-tree's own wire.
+- The partition's setup: +10.1 ps at SS on sign-off's extraction (r14a), by threshold-voltage swaps on the routed
+  database (`flow/vt_swap.tcl`), which move no cell and change no wire; its LVS, DRC and routing checks pass on
+  the swapped layout.
+- The top's `out_tready` setup miss of r13 (-65.2 ps into the output FIFO's clock gate), by the load-enabled
+  output register (commit 1aa6753), and its slew pin: the top's electrical check passes (r14b).
 - Whole recorded sign-off runs on both levels (`runs/signoff.csv`, written by `signoff run --record`), with every
-  miss in `signoff/pending` (r13). The partition passes gatesim, equiv, LVS, DRC, routing, power, IR, coverage and
-  mutants; the top passes gatesim, equiv,
-  LVS, DRC (no judged marker), coverage, mutants, crossings, clocks and sdc.
-- IR drop within its shares: the partition's own run 0.44%, the top's own cells 0.82%, 1.18% of the 3% a rail
-  (`make checks-ir`, r13). The top run's figure, 4.31% at the partitions' nodes, comes from the drop analysis
+  miss in `signoff/pending` (r14). The partition passes 24 checks, gatesim, equiv, LVS, DRC, routing, power, IR,
+  coverage and mutants among them, and ends `SIGNOFF OPEN`; the top passes 21, gatesim, equiv, LVS, DRC (no
+  judged marker), routing, electrical, coverage, mutants, crossings and sdc among them.
+- IR drop within its shares: the partition's own run 0.44%, the top's own cells 0.78%, 1.22% of the 3% a rail
+  (`make checks-ir`, r14). The top run's figure, 4.31% at the partitions' nodes, comes from the drop analysis
   taking each partition's current in at the middle of each of its 0.12 um M5 pin straps, about 2.5 mA a strap
   along 2 to 9 um of M5 to the nearest via stack; it stands as a 'tool:' row, and the share check, which reads
   the run's voltage files and leaves the partitions' nodes out, stands in.
 - Flat timing across both levels on the sign-off runs' extracted views, both partition orientations in: hold
-  across the partition boundary within 0.9 ps, H-tree taps within 7.1 ps (r13).
+  met at SS (+0.1 ps) and FF (+0.8 ps) in both modes (r14).
 - The top's RTL-to-netlist check in sign-off fails on its own register pairing (see `signoff/pending`), so the
   project's lockstep co-simulation of the top's RTL against its netlist stands in (`make checks-rtl-cosim`,
   3,000 clocks of random traffic, 153 output bits compared every clock). It passes on the final top netlist
-  of r13 and fails on a netlist with one register inverted (`make checks-rtl-cosim-selftest`).
+  of r14 and fails on a netlist with one register inverted (`make checks-rtl-cosim-selftest`).
 
 ### Open
 
-- Setup on the routed partition: -38.2 ps at SS on extracted parasitics (the arbiter's `shared_source` into the
-  downdate's `buffer`, 55 endpoints), where the route stage's global-route estimate after repair gave +2.9 ps;
-  hold -2.3 ps at SS on SRAM 2's read data and -0.9 ps at FF; 50 slew pins at SS. The partition's ECO stage,
-  which would repair these on extracted parasitics, did not converge in r12, so its final stage reads the route
-  stage (r13).
-- The top's setup: -65.2 ps at SS, `out_tready` into the output FIFO's clock gate, 60 endpoints (-44.2 ps in
-  flat timing): the gate's clock pin sees the edge 185 ps ahead of the port budget's reference register, and the
-  port's wire takes three repeaters; `thr_power` into the detector's `dead` registers -31.6 ps; hold -0.3 ps at
-  FF and one slew pin at 323.4 ps (r13).
-- Flop skew (164.2 ps against 100) and insertion delay (610.3 ps against 595) across both levels in r13: the
-  tree stage measured the H-tree's taps on M5's estimate, 46.6 ps slower than their routed 0.16 um wires, and
-  balanced the spine that much late. Trial r14t with the taps measured on their own wire met insertion delay
-  (562.2 ps) and left flop skew at 154.8 ps: the spine's early and late taps, 30 ps either side by design
-  (review finding R11), each spread over about 75 ps (record r13).
+- The partition's hold: -2.3 ps at SS on SRAM 2's read data into its `rdata` register (26 endpoints) and -0.9 ps
+  at FF on `ps_in_data[26]`, and 16 slew pins at SS (worst 400.1 ps, the partial-sum input wires and the SRAM
+  write buffers' inputs). Both need added cells: the swap stage changes only flavours, and the partition's
+  routing ECO did not converge (r12; a trial on r13's database stood at 1,795 violations in its first pass) (r14a).
+- The top's setup: -19.1 ps at SS (r14b), `ld_valid` into the load router's `slot_open` registers, whose capture
+  clock sits on the early end of the spine's core tap, 64 ps ahead of the port budget's reference, and the
+  downdate's `step` registers into `s1_a0` (-18.5 ps), launched about 80 ps after their capture on the same tap.
+  Flat timing reads -32.9 ps at SS on the same paths and the lanes' `rx*_tvalid` into their entry clock gates,
+  since its port budgets count from the mean arrival of both levels' registers.
+- The top's synthesized cells: 51,142 by sign-off's count against 51,000, since the output FIFO's load-enabled data
+  register (commit 1aa6753) took the synthesized top from 52,571 to 53,726 cells (r14b).
+- The top's clock-path slew at TT: 12 register clock pins over 60 ps, worst 70.8 ps (r14b).
 - The sign-off RTL check at both levels: the top's is a 'tool:' row (the RTL reader's alias names); the
   partition's differs on 617 of 7,550 registers that synthesis merged or renamed, and 176 stay undecided,
-  while equiv and gatesim pass (r13).
-- Seven routing markers beside the H-tree's bar, where the ECO stage's router routed two nets against its
-  0.16 um wire (r13).
-- The top run's IR figure (4.31% at the partitions' nodes) stays as a 'tool:' row; the project's share check
-  stands in (1.18%, see Closed).
-- Both levels are about twice their cell estimates (r01), within sign-off's 1.5 times the limits' planned cells.
+  while equiv and gatesim pass (r14a).
+- The top's levels check, until the partition's own run passes (r14b).
+- The top run's IR figure stays as a 'tool:' row; the project's share check stands in (see Closed).
+- Both levels are about twice their cell estimates (r01), within sign-off's 1.5 times the limits' planned cells
+  at the partition and now just over it at the top (see above).
 
 ### Known weaknesses
 
@@ -125,7 +130,7 @@ and route stages with it, and flat timing then gave insertion delay 562.2 ps (me
   lag), and the status crossing's load while both sides are in reset (r07).
 - Eight port handshake flags are cleared asynchronously by the reset synchronizer's output and have no scan
   flop, so they stay out of the chains.
-- Two partition mutant survivors in r13 (the mutants check passes at 93.3%, 100% in control); r12's survivor
+- Two partition mutant survivors in r13 and r14 (the mutants check passes at 93.3%, 100% in control); r12's survivor
   with `token_valid[STAGES]` stuck at 1 is now caught by the `reset_length` sweep. `rst_n` stuck at 1 in the
   `load_valid` clear has no test: the extra push lands only in a clock where the load queue's own reset overrides
   its pointers, count and credit, and the entry it writes is never read before it is written again, so no port
@@ -142,20 +147,33 @@ and route stages with it, and flat timing then gave insertion delay 562.2 ps (me
   partition's RTL on both sides, and the scan shift simulation only shifts; sign-off's equiv and gatesim do.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (its issue 11471), so every stage
   writes its layout before it extracts, and the ECO stage reads its parasitics from a session of their own.
-- The partition's ECO stage stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
-  that pin's net and starts again; its four passes did not converge there (r12).
+- The partition's routing ECO stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
+  that pin's net and starts again; its passes did not converge there (r12, and a trial on r13's database with
+  1,795 violations at 60% of its first pass), so the partition repairs only by flavour swaps, and its hold and
+  slew misses, which need added cells, stay.
+- With the timing tools loaded, a master swap in this OpenROAD marks the cell's nets for the global router,
+  which drops their wires in its incremental mode and stops on signal 11 outside it. The swap stage therefore
+  makes its swaps in a session with the database alone and checks that every routed net keeps its wire; its
+  first version did not, and its sign-off run found 500 and more nets open (r14, stopped). The top's ECO stage
+  routes its swapped cells' nets again with the rest.
+- The ECO stage's router reads the H-tree's 0.16 um wires back at the default width. It left seven spacing
+  markers beside the bar in r13 and none in r14b, so a later ECO can break the tree's spacing again; bounding the
+  changed nets below M6 stopped the router instead (DRT-0415, record r14).
 - The tree stage estimates every clock wire alike; the taps now use the H-tree's wire values, calibrated once
   on r13's extracted database (2.5 ohm/um, 0.20 fF/um), and would need measuring again if the H-tree's width or
   layers change.
 - Flat timing's clock figures (`flow/checks/flat_clocks.tcl`) took the later of the clock's rising and falling
   transitions at each pin until commit c315cb0, though every register takes the rising edge: r13's first
   figures (skew 170.0 ps, insertion 646.6 ps) came from falling transitions; the script now takes the rising one.
-- The top's ECO stage makes no clock gate's clock later, so the output FIFO's gate, clocked 185 ps ahead of the
-  port budget's reference register, keeps its `out_tready` setup miss; and it took that path from -42.1 to
-  -56.9 ps on its own extraction while it repaired the rest (r13).
+- A clock gate is clocked ahead of its registers by its own subtree, so an input port into a gate's enable loses
+  that time against its port budget. The output FIFO's gate is gone (commit 1aa6753); the lanes' `rx*_tvalid`
+  into their entry gates read -22.9 ps in flat timing (r14), and the ECO stage moves no gate's clock.
+- The spine's core tap spreads its registers over about 80 ps once routed (441 to 483 ps on the tree stage's
+  estimate): registers on its early end lose against the port budgets' reference and against launches on its
+  late end, which are the top's setup misses of r14b.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode; sign-off
   times them, the flow does not.
-- `make ci` took 3,568 s (about 60 minutes) in the last landing's CI, against the aim of 20 minutes.
+- `make ci` took 2,919 s (about 49 minutes) in the last landing's CI, against the aim of 20 minutes.
 - The co-simulation drives both designs with one partition RTL, so it covers the spine alone, and it does not
   compare `scan_out`, which the RTL ties to zero. Four `fault_chain` bits, `fault_kind` and `fault_done` do not
   toggle in its 3,000 clocks.
