@@ -61,11 +61,15 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
 # SRAM clock trunk
-# One buffer beside the clk pin drives a buffer at the foot of each SRAM's pin edge, and that one drives
-# the 84 um up the channel to the SRAM's clock pin. The trunk hangs on the output of the register tree's
-# root buffer rather than on the port. The SRAMs have one typical view, so their clock-to-output stays
+# One buffer beside the clk pin drives a buffer at the foot of each SRAM's pin edge, which drives the 84 um
+# up the channel to a buffer beside the SRAM's clock pin. The trunk hangs on the output of the register
+# tree's root buffer rather than on the port. The SRAMs have one typical view, so their clock-to-output stays
 # 196 ps at SS while the tree's lead over the read registers grows with the corner: fed from the port,
 # SRAM 2's read data missed hold by 2.3 ps at SS (run r14a) with 80 ps and more to spare at FF.
+# The buffer beside the pin makes the long wire up the channel a clock net that clocks no SRAM directly, and
+# the global router keeps such nets on the clock layers. Driving the SRAM's pin itself, the wire was routed
+# as a signal: SRAM 4's went up the strip east of the row on M3 with 60 um of detours, took 89 ps at FF, and
+# its write data missed hold by 26.5 ps at FF (run r15a).
 set master [[ord::get_db] findMaster $clock_buffer]
 set clock_port [$block findBTerm clk]
 set clock_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -87,19 +91,28 @@ puts "cts: SRAM clock trunk fed from [$tree_root getName]"
 $trunk_buffer setLocation [$clock_box xMin] [expr {[$clock_box yMin] - 2000}]
 $trunk_buffer setPlacementStatus PLACED
 set index 0
+set dbu [$block getDbUnitsPerMicron]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set sram [$pin getInst]
   set foot_y [[$sram getBBox] yMin]
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  set riser [odb::dbNet_create $block "sram_clock_riser_$index"]
+  set pin_buffer [odb::dbInst_create $block $master "sram_clock_pin_buffer_$index"]
   set branch [odb::dbNet_create $block "sram_clock_$index"]
+  $riser setSigType CLOCK
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $branch
+  [$buffer findITerm Y] connect $riser
+  [$pin_buffer findITerm A] connect $riser
+  [$pin_buffer findITerm Y] connect $branch
   $pin connect $branch
   $buffer setLocation $pin_x [expr {$foot_y - 3000}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$sram getName]/clk through sram_clock_root and [$buffer getName]"
+  # in the channel beside the pin, one micron off the SRAM's edge and clear of the core's top row
+  $pin_buffer setLocation [expr {$pin_x + $dbu}] [expr {$pin_y - 3 * $dbu}]
+  $pin_buffer setPlacementStatus PLACED
+  puts "cts: [$sram getName]/clk through sram_clock_root, [$buffer getName] and [$pin_buffer getName]"
   incr index
 }
 
@@ -130,6 +143,16 @@ clear_sram_channels
 detailed_placement -max_displacement {60 100}
 optimize_mirroring
 check_placement -verbose
+foreach pin $sram_clocks {
+  set pin_buffer [$block findInst "sram_clock_pin_buffer_[lsearch -exact $sram_clocks $pin]"]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$pin_buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+  set distance [expr {(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / double($dbu)}]
+  puts [format "cts: %s %.1f um from %s/clk" [$pin_buffer getName] $distance [[$pin getInst] getName]]
+  if {$distance > 10.0} {
+    error "cts: [$pin_buffer getName] was legalized $distance um from its SRAM's clock pin"
+  }
+}
 estimate_parasitics -placement
 
 # reports

@@ -202,6 +202,48 @@ foreach inst $macros {
   incr index
 }
 
+# Write-data roots
+# Each write-data bit's net joins its five fixed buffers across the 112 um of the row's foot, where the
+# buses crowd. Routed, such a net was three to four times its half-perimeter long, and its inverter from
+# the arbiter gave 468 ps of slew at the fixed buffers against 125 ps on the placement estimate (run r15a).
+# A strong buffer of its own drives each bit's span, and the placer puts it among its loads. It is kept
+# from removal and resizing, and repair may still buffer either of its nets.
+set root_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]]
+set roots 0
+foreach net [$block getNets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[string match sram_write_buffer_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] != [llength $macros]} {
+    error "floorplan: write-data net [$net getName] reaches [llength $loads] fixed buffers, not [llength $macros]"
+  }
+  if {![regexp {^sram_write_buffer_\d+_(\d+)$} [[[lindex $loads 0] getInst] getName] -> bit]} {
+    error "floorplan: no bit in [[[lindex $loads 0] getInst] getName]"
+  }
+  set root [odb::dbInst_create $block $root_master "sram_write_root_$bit"]
+  set span [odb::dbNet_create $block "sram_write_span_$bit"]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $span
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $span
+  $root setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads] - [dbu [expr {2 * $row_height}]]}]
+  $root setPlacementStatus PLACED
+  $root setDoNotTouch 1
+  incr roots
+}
+puts "floorplan: $roots write-data roots"
+
 # pin groups
 proc ports_matching {patterns} {
   set found {}

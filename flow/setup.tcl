@@ -97,7 +97,8 @@ proc report_cell_usage {file} {
 # inside them: a partial-sum input's repeater in the channel west of the last SRAM took 610 um of global
 # route to reach from the strip east of it, and setup fell to -740 ps at global route. Every movable cell
 # inside a channel above its buffer rows goes to the channel's foot ahead of legalization. The strip east
-# of the last SRAM is left alone, since the partial-sum inputs' buffers stand there under their pins.
+# of the last SRAM is left alone, since the partial-sum inputs' buffers stand there under their pins, and so
+# are the SRAMs' clock buffers beside their clock pins.
 proc clear_sram_channels {} {
   set block [ord::get_db_block]
   set core_east [[$block getCoreArea] xMax]
@@ -109,6 +110,7 @@ proc clear_sram_channels {} {
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[string match sram_clock_pin_buffer_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     foreach box $channels {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
