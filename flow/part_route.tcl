@@ -56,6 +56,32 @@ detailed_placement -max_displacement {60 100}
 check_placement -verbose
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion_repair.rpt
 
+# Slew on the final global route
+# Every global route detours the long nets in the band south of the SRAM row anew: after the repair above,
+# the second route gave the write-data spans 56 to 72 fF of wire for 110 um between pins and 91 pins over
+# the slew limit on its parasitics, where placement estimates showed none (run r16a's first route; in
+# r15a such nets were routed three to four times their half-perimeter and read up to 468 ps extracted).
+# Repair reads each route's own parasitics, down to 75% of the limit, and the design is routed globally
+# again, for up to three rounds until no pin is over the limit.
+proc count_slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set count [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  return $count
+}
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -global_routing
+  set over [count_slew_violators $reports/6_groute.slew_$round.rpt]
+  puts "route: global route round $round, $over pins over the slew limit on its parasitics"
+  if {$over == 0 || $round > 3} break
+  repair_design -slew_margin 25 -cap_margin 20
+  clear_sram_channels
+  detailed_placement -max_displacement {60 100}
+  check_placement -verbose
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion_repair.rpt
+}
+
 # A few gcells beside the east pins, where port and hold buffers crowd, can overflow by a track or two
 # after repair. Detailed routing goes on, and its violation count below is the stage's gate.
 set overflow 0
