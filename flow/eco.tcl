@@ -10,9 +10,10 @@
 # works on what is left. The stage keeps what the router leaves for the sign-off run's routing and DRC
 # checks, as the route stage does.
 #
-# LEVEL is part or top. The design comes from 6_route.odb in OUT_DIR, its parasitics from 6_route.spef,
-# and the result goes to 6_eco.odb. ECO_SIGNAL_LAYERS bounds the changed nets' routes, and ECO_SETUP_MARGIN
-# and ECO_HOLD_MARGIN (ps) are the repair's margins over the extracted slack.
+# LEVEL is part or top. The design comes from ECO_SOURCE's database in OUT_DIR (6_route.odb unless set),
+# its parasitics from ECO_SPEF (6_route.spef), and the result goes to 6_eco.odb. ECO_SIGNAL_LAYERS bounds
+# the changed nets' routes, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) are the repair's margins over the
+# extracted slack, and ECO_SLEW_MARGIN (percent) that of slew and capacitance under their limits.
 
 set level $::env(LEVEL)
 if {$level eq "top"} {
@@ -30,7 +31,10 @@ if {$level eq "top"} {
 } else {
   error "eco: LEVEL is $level, not part or top"
 }
-read_db $out/6_route.odb
+# ECO_SOURCE names the stage whose database is repaired (6_route unless set), and ECO_SPEF its parasitics.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_route"}]
+set source_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$out/6_route.spef"}]
+read_db $out/$source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -43,7 +47,7 @@ file mkdir $reports
 
 # parasitics of the routed wires, the same set at both corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_route.spef
+  read_spef -corner $corner $source_spef
 }
 report_corner_slack $reports/6_eco.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/6_eco.before.electrical.rpt
@@ -69,19 +73,40 @@ set before [cell_states]
 # source set, repair fell back to wire-load models on them and inserted no buffer (run r11), and with the
 # global router's guides as the source it stopped on a net whose saved guides reach only one of its pins.
 est::set_parasitics_src placement
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE is incremental (the default) or full. In the incremental mode the global router first
+# routes the whole design again on one thread, which took over 20 minutes on the partition (a trial on r15a's
+# routed database); a full route with the route stage's layer adjustments, after the repair, takes about four
+# on eight threads and gives guides to the cleared nets, while the detailed router keeps the other nets' wires.
+set global_mode [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL_ROUTE) : "incremental"}]
+if {$global_mode ni {incremental full}} { error "eco: ECO_GLOBAL_ROUTE is $global_mode, not incremental or full" }
+if {$global_mode eq "incremental"} {
+  global_route -start_incremental
+}
 # Buffer removal stays off: merging a removed buffer's two nets needs global routes for both, and the
 # routed top's nets have only their wires (GRT-0703 in the first pass).
-repair_design
-report_corner_slack $reports/6_eco.after_design.rpt
-# Threshold-voltage swaps first: a cell's flavours share their footprint and pins, so a swapped cell stays in
-# place. In this session the global router's incremental mode drops a swapped cell's nets' wires, and the
-# router joins them again with the rest (the partition's swap stage, flow/vt_swap.tcl, keeps them).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
-report_corner_slack $reports/6_eco.after_vt.rpt
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-report_corner_slack $reports/6_eco.after_setup.rpt
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+# ECO_STEPS names the repairs, in this order: design (slew and capacitance), setup, hold.
+set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {design setup hold}}]
+foreach step $steps {
+  if {$step ni {design setup hold}} { error "eco: unknown step $step in ECO_STEPS" }
+}
+puts "eco: steps $steps"
+if {"design" in $steps} {
+  set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+  repair_design -slew_margin $margin -cap_margin $margin
+  report_corner_slack $reports/6_eco.after_design.rpt
+}
+if {"setup" in $steps} {
+  # Threshold-voltage swaps first: a cell's flavours share their footprint and pins, so a swapped cell stays in
+  # place. In this session the global router's incremental mode drops a swapped cell's nets' wires, and the
+  # router joins them again with the rest (the partition's swap stage, flow/vt_swap.tcl, keeps them).
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap
+  report_corner_slack $reports/6_eco.after_vt.rpt
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+  report_corner_slack $reports/6_eco.after_setup.rpt
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
 set repaired [cell_states]
 
 # Only new and resized cells are legalized: the others are locked in place meanwhile.
@@ -126,7 +151,16 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
+if {$global_mode eq "incremental"} {
+  global_route -end_incremental
+} else {
+  if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+}
 set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr open }

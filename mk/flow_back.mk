@@ -1,6 +1,6 @@
 # Partition back end: clock tree, routing and the final layout
 # The tree stage runs on twelve threads.
-PART_BACK_THREADS := 12
+PART_BACK_THREADS := 8
 PART_SETUP_MARGIN_PS := 10
 # Hold is repaired on placement estimates, which read up to 11 ps better than the extracted routed
 # partition at FF and 33 ps at SS (run r14), and flat timing reads hold inside a block 4 to 6 ps worse.
@@ -46,30 +46,8 @@ $(PART_DIR)/6_route.odb: $(PART_DIR)/6_route.inputs
 
 part-route: $(PART_DIR)/6_route.odb
 
-# Timing repair on the routed partition's extracted parasitics, and routing of what it changed. Its
-# router's first passes route only the nets that the stage cleared and leave every other wire alone.
-PART_ECO_ROUTE_PASSES := 10
-PART_ECO_SETUP_MARGIN_PS := 10
-PART_ECO_HOLD_MARGIN_PS := 3
-
-$(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_route.odb flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SETUP_MARGIN_PS) $(PART_ECO_HOLD_MARGIN_PS))
-
-$(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
-	# the routed database's parasitics, extracted in a session of their own
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(PART_BACK_THREADS) ODB=$(PART_DIR)/6_route.odb SPEF=$(PART_DIR)/6_route.spef \
-	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/extract.tcl \
-	  > $(PART_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.extract.log; exit 1; }
-	$(part_back_environment) LEVEL=part ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) \
-	  ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
-	  > $(PART_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_eco.log; exit 1; }
-	@cat $(PART_DIR)/reports/6_eco.before.rpt $(PART_DIR)/reports/6_eco.summary.rpt
-	@grep "^eco:" $(PART_DIR)/logs/6_eco.log
-
-part-eco: $(PART_DIR)/6_eco.odb
-
 # Timing repair by threshold-voltage swaps on the routed partition's extracted parasitics: no cell moves and
-# no wire changes, since the routing ECO above does not converge on the partition (flow/vt_swap.tcl).
+# no wire changes (flow/vt_swap.tcl).
 PART_SWAP_SETUP_MARGIN_PS := 10
 # Sign-off's bar for the partition is +5 ps of hold, and flat timing reads hold inside a block 4 to 6 ps worse.
 PART_SWAP_HOLD_MARGIN_PS := 10
@@ -94,15 +72,42 @@ $(PART_DIR)/6_swap.odb: $(PART_DIR)/6_swap.inputs
 
 part-swap: $(PART_DIR)/6_swap.odb
 
+# Slew and hold repair on the swapped partition, with the routed wires' parasitics (the swaps change no wire),
+# and routing of what it changed. Its router's first passes route only the nets that the stage cleared and
+# leave every other wire alone. Setup is the swap stage's: the ECO's hold repair keeps setup at zero.
+# The final stage does not read it: on r15a's routed database, slew and hold repair alone added 128
+# buffers and resized 13 cells, legalization moved 1,929 cells and cleared 3,326 nets, a full global route gave them guides (the
+# incremental one had run 31 minutes on one thread when it was stopped), and the router stopped
+# on a pin without access (DRT-1231); its second attempt stood at 15,683 violations at 40% of its first
+# pass when the kernel ended it for memory (23 GB at six threads). An earlier ECO with setup repair as
+# well left 2,291 violations after three router passes (run r12).
+PART_ECO_ROUTE_PASSES := 10
+PART_ECO_SLEW_MARGIN := 10
+PART_ECO_HOLD_MARGIN_PS := 10
+PART_ECO_STEPS := design hold
+
+$(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS))
+
+$(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
+	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" \
+	  ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) ECO_SETUP_MARGIN=0 \
+	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) \
+	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
+	  > $(PART_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_eco.log; exit 1; }
+	@cat $(PART_DIR)/reports/6_eco.before.rpt $(PART_DIR)/reports/6_eco.summary.rpt
+	@grep "^eco:" $(PART_DIR)/logs/6_eco.log
+
+part-eco: $(PART_DIR)/6_eco.odb
+
 # fill, final views, GDS and a picture
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 part_gds_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
   $(foreach macro,$(PART_MACROS),$(ASAP7)/lef/$(macro).lef)
 part_gds_cells = $(foreach vt,$(PART_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
-# The final stage reads the swap stage's database: on the partition the routing ECO's first three passes
-# left 2,291 violations and its fourth was stopped at 70% with 1,839 (run r12), where the route stage had
-# none, and on run r13's database its first pass stood at 1,795 at 60%.
+# The final stage reads the swap stage's database, since the routing ECO above does not converge on the
+# partition (runs r12, r13 and r15a).
 PART_ROUTED_STAGE := 6_swap
 
 $(PART_DIR)/6_final.inputs: $(PART_DIR)/$(PART_ROUTED_STAGE).odb FORCE
