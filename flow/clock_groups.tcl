@@ -265,18 +265,25 @@ proc report_port_registers {registers label} {
 }
 
 # Early port registers of each leaf net move together onto a delay chain of their own, to within half a
-# buffer of the mean. Later ones stay, since no delay makes a clock earlier.
-proc balance_port_registers {registers prefix} {
+# buffer of the mean. Later ones stay, since no delay makes a clock earlier. The chain's last buffer drives
+# the registers: a BUFx2 there gave 15 lane registers 83.1 ps of clock slew on estimates, against a limit
+# of 60 at TT, so a chain for more than four registers ends in a BUFx4.
+# late_registers are registers whose target lies late_ps after the mean: the capture registers of an input
+# whose budget their place cannot meet at the mean, moved within sign-off's window about it.
+proc balance_port_registers {registers prefix {late_registers {}} {late_ps 0.0}} {
   global dbu delay_buffer
   set step 25.0
   set moved {}
+  set late {}
+  foreach register $late_registers { dict set late [get_full_name $register] 1 }
   for {set round 0} {$round < 4} {incr round} {
-    set target [mean_clock_arrival clk slow]
+    set mean [mean_clock_arrival clk slow]
     set leaves {}
     foreach register $registers {
       set pin [sta::sta_to_db_pin $register]
       set time [arrival_ps $register slow]
-      if {$time < $target - $step / 2} { dict lappend leaves [[$pin getNet] getName] [list $pin $time $register] }
+      set target [expr {[dict exists $late [get_full_name $register]] ? $mean + $late_ps : $mean}]
+      if {$time < $target - $step / 2} { dict lappend leaves [list [[$pin getNet] getName] $target] [list $pin $time $register $target] }
     }
     # The delay of a chain buffer as measured over the last round's moves
     if {[llength $moved]} {
@@ -291,14 +298,16 @@ proc balance_port_registers {registers prefix} {
     }
     set moved {}
     set inserted 0
-    dict for {net entries} $leaves {
+    dict for {leaf entries} $leaves {
       set sum 0.0
+      set target_sum 0.0
       set x 0
       set y 0
       set loads {}
       foreach entry $entries {
-        lassign $entry pin time register
+        lassign $entry pin time register target
         set sum [expr {$sum + $time}]
+        set target_sum [expr {$target_sum + $target}]
         lassign [[$pin getInst] getLocation] pin_x pin_y
         incr x $pin_x
         incr y $pin_y
@@ -306,21 +315,23 @@ proc balance_port_registers {registers prefix} {
       }
       set count [llength $entries]
       set early [expr {$sum / $count}]
-      set chain [expr {int(round(($target - $early) / $step))}]
+      set chain [expr {int(round(($target_sum / $count - $early) / $step))}]
       if {$chain <= 0} continue
       set location [list [expr {$x / double($count) / $dbu}] [expr {$y / double($count) / $dbu}]]
       for {set index 0} {$index < $chain} {incr index} {
         set pin [lindex $entries 0 0]
-        insert_buffer -buffer_cell $delay_buffer -net [[$pin getNet] getName] -load_pins $loads \
+        # each insert goes between the net and the registers, so the last one drives them
+        set cell [expr {$index == $chain - 1 && $count > 4 ? "BUFx4_ASAP7_75t_L" : $delay_buffer}]
+        insert_buffer -buffer_cell $cell -net [[$pin getNet] getName] -load_pins $loads \
           -location $location -buffer_name ${prefix}_[incr ::delay_count]
       }
       foreach entry $entries {
-        lassign $entry pin time register
+        lassign $entry pin time register target
         lappend moved [list $register $time $chain]
       }
       incr inserted $chain
     }
-    puts [format "%s: port register round %d, %d delay buffers at %.1f ps each, target %.1f ps" $prefix $round $inserted $step $target]
+    puts [format "%s: port register round %d, %d delay buffers at %.1f ps each, mean %.1f ps, late registers %+.1f ps" $prefix $round $inserted $step $mean $late_ps]
     if {$inserted == 0} break
     detailed_placement
     estimate_parasitics -placement

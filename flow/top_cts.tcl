@@ -148,7 +148,19 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set port_pins [port_registers]
 append tree_report "\n" [report_port_registers $port_pins built]
-balance_port_registers $port_pins clock_delay_port
+# out_tready reaches the output register's 129 load enables through about 400 ps of buffering and select
+# logic, 405 ps after the reference, and missed setup by 27.5 ps at SS on registers clocked at the mean
+# (run r15b). Its capture registers are clocked 30 ps after the mean, inside sign-off's window of 45.2 ps
+# about the port registers' mean; their output paths to out_tdata have over 300 ps to spare.
+set ready_registers {}
+foreach pin [sta::get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} { dict set ready_registers [get_full_name $cell] [get_pins [get_full_name $cell]/CLK] }
+}
+set ready_registers [dict values $ready_registers]
+puts "cts: [llength $ready_registers] registers capture from out_tready"
+balance_port_registers $port_pins clock_delay_port $ready_registers 30.0
 foreach inst [$block getInsts] {
   if {[string match clock_delay_port_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
