@@ -78,8 +78,10 @@ set tree_report [report_spine routed]
 # incremental repair on global route parasitics
 # Slew and capacitance are repaired to 80% of their limits: on global-route estimates the stage left
 # 375 pins over the 320 ps slew limit on the routed top's extracted parasitics (run r11, worst 518 ps).
+# Setup repair removes no buffer here: in a trial on r15a's abstract (commit a7be495's tree stage), a removal
+# under the global router's incremental mode stopped the stage with GRT-0228 (an edge's usage at 65535).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
