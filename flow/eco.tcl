@@ -69,6 +69,21 @@ proc cell_states {} {
 }
 set before [cell_states]
 
+# every net's global-route guides, by net name, which the full mode below gives back to the nets that the
+# stage leaves alone
+proc saved_guides {} {
+  set saved {}
+  foreach net [[ord::get_db_block] getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $guides]} { dict set saved [$net getName] $guides }
+  }
+  return $saved
+}
+
 # Repair on the routed parasitics. Nets that the repair adds or changes get placement estimates: with no
 # source set, repair fell back to wire-load models on them and inserted no buffer (run r11), and with the
 # global router's guides as the source it stopped on a net whose saved guides reach only one of its pins.
@@ -81,6 +96,9 @@ set global_mode [expr {[info exists ::env(ECO_GLOBAL_ROUTE)] ? $::env(ECO_GLOBAL
 if {$global_mode ni {incremental full}} { error "eco: ECO_GLOBAL_ROUTE is $global_mode, not incremental or full" }
 if {$global_mode eq "incremental"} {
   global_route -start_incremental
+} else {
+  set guides_before [saved_guides]
+  puts "eco: guides of [dict size $guides_before] nets kept"
 }
 # Buffer removal stays off: merging a removed buffer's two nets needs global routes for both, and the
 # routed top's nets have only their wires (GRT-0703 in the first pass).
@@ -160,6 +178,21 @@ if {$global_mode eq "incremental"} {
     }
   }
   global_route -congestion_iterations 30 -allow_congestion
+  # The nets that keep their wires keep the guides that they were routed in, so the router finds each of
+  # them inside its guides.
+  set restored 0
+  dict for {name guides} $guides_before {
+    if {[dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    incr restored
+  }
+  puts "eco: guides of $restored untouched nets restored after the global route"
 }
 set open 0
 foreach net [$block getNets] {
@@ -197,7 +230,69 @@ proc route_changed_nets {options attempts} {
     }
   }
 }
+# Guards beside the H-tree's wide wires
+# The router reads the routed H-tree's wires back at the layer's default width (0.032 um on M6 and M7), not
+# the tree's 0.16 um, so it put changed nets 0.032 um from the real wire's edge where the wide wire needs
+# 0.072 (two M7 spacing markers in run r15b's sign-off, seven in r13). While the changed nets are routed,
+# an obstruction of default width runs along each side of every wide segment, from 8 to 40 nm off its real
+# edge: a wire beyond it then stands at least 0.072 um from the wide wire, and the obstruction itself stands
+# 0.072 um from the default-width wire that the router sees. The obstructions go before the layout is written.
+proc guard_wide_clock_wires {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_wide]
+  if {$rule eq "NULL"} { return {} }
+  set tech [ord::get_db_tech]
+  set guards {}
+  foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    set half_wide($layer_name) [expr {[$layer_rule getWidth] / 2}]
+    set wide_spacing($layer_name) [$layer_rule getSpacing]
+    set thin_spacing($layer_name) [$layer getSpacing]
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_wide"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} break
+      # a path, junction or short starts a new run of points
+      if {$op <= 2} { set previous {}; continue }
+      if {$op != 4 && $op != 5 && $op != 6 && $op != 7} continue
+      set layer_name [[$decoder getLayer] getName]
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$op == 4 || $op == 5} {
+        if {[llength $previous] && [lindex $previous 0] eq $layer_name && [info exists half_wide($layer_name)]} {
+          lassign [lindex $previous 1] x0 y0
+          lassign $point x1 y1
+          set inner [expr {$half_wide($layer_name) + $wide_spacing($layer_name) - 2 * $thin_spacing($layer_name)}]
+          set outer [expr {$half_wide($layer_name) + $wide_spacing($layer_name) - $thin_spacing($layer_name)}]
+          if {$x0 == $x1 && $y0 != $y1} {
+            set low [expr {min($y0, $y1)}]
+            set high [expr {max($y0, $y1)}]
+            lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {$x0 - $outer}] $low [expr {$x0 - $inner}] $high]
+            lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {$x0 + $inner}] $low [expr {$x0 + $outer}] $high]
+          } elseif {$y0 == $y1 && $x0 != $x1} {
+            set low [expr {min($x0, $x1)}]
+            set high [expr {max($x0, $x1)}]
+            lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer_name] $low [expr {$y0 - $outer}] $high [expr {$y0 - $inner}]]
+            lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer_name] $low [expr {$y0 + $inner}] $high [expr {$y0 + $outer}]]
+          }
+        }
+      }
+      set previous [list $layer_name $point]
+    }
+  }
+  puts "eco: [llength $guards] obstructions beside the H-tree's wide wires"
+  return $guards
+}
+set guards [expr {$level eq "top" ? [guard_wide_clock_wires] : {}}]
 route_changed_nets [list -output_drc $reports/6_eco.drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1] 5
+foreach guard $guards { odb::dbObstruction_destroy $guard }
 
 set violations 0
 if {[file exists $reports/6_eco.drc.rpt]} {
