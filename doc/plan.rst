@@ -1169,17 +1169,23 @@ Flow and tools
   therefore writes its layout before it extracts, and the ECO stage reads its parasitics from a session of
   their own.
 - The partition's routing ECO stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
-  that pin's net and starts again. Its passes did not converge there (run r12, and a trial on r13's database with
-  1,795 violations at 60% of its first pass). The partition is therefore repaired by flavour swaps alone, and
-  its hold and slew misses, which need added cells, stay.
+  that pin's net and starts again. Its passes did not converge there (run r12, a trial on r13's database with
+  1,795 violations at 60% of its first pass, and one on r15a's with 15,683 at 40% after slew and hold repair
+  alone, which the kernel ended for memory at 23 GB). The partition is therefore repaired by flavour swaps
+  after routing, and its slew is repaired on the global routes' own parasitics before detailed routing.
+- Long nets in the band south of the partition's SRAM row are routed three to four times their
+  half-perimeter (run r15a: 176 to 183 um for 46 to 56 um between pins), and each full global route detours a
+  different set of nets. The route stage's slew rounds went from 91 to 11 pins over the limit on the global
+  route's parasitics and back to 30 on the last route (run r16a).
 - With the timing tools loaded, a master swap in this OpenROAD marks the cell's nets for the global router,
   which drops their wires in its incremental mode and stops on signal 11 outside it. The swap stage makes its
   swaps in a session with the database alone and checks that every routed net keeps its wire. Its first version
   did not, and its sign-off run found 500 and more nets open (run r14, stopped). The top's ECO stage routes its
   swapped cells' nets again with the rest.
 - The ECO stage's router reads the H-tree's 0.16 um wires back at the default width. It left seven spacing
-  markers beside the bar in run r13 and none in r14b, so a later ECO can break the tree's spacing again.
-  Bounding the changed nets below M6 stopped the router instead (DRT-0415, run r14).
+  markers beside the bar in run r13, none in r14b and two in r15b. Bounding the changed nets below M6 stopped
+  the router instead (DRT-0415, run r14). The stage now puts obstructions of default width along both sides of
+  each wide segment while it routes, and takes them out before it writes the layout; no run has used them yet.
 - The tree stage estimates every clock wire alike. The taps use the H-tree's own wire values, calibrated once on
   r13's extracted database (2.5 ohm/um, 0.20 fF/um), which must be measured again if the H-tree's width or
   layers change.

@@ -15,22 +15,7 @@
 # the changed nets' routes, ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) are the repair's margins over the
 # extracted slack, and ECO_SLEW_MARGIN (percent) that of slew and capacitance under their limits.
 
-set level $::env(LEVEL)
-if {$level eq "top"} {
-  source [file dirname [info script]]/top_kit.tcl
-  source [file dirname [info script]]/corners.tcl
-  set out $::env(OUT_DIR)
-  set_thread_count $::env(THREADS)
-  read_corner_timing
-  set sdc $::env(TOP_SDC)
-} elseif {$level eq "part"} {
-  source [file dirname [info script]]/setup.tcl
-  source [file dirname [info script]]/corners.tcl
-  read_corner_libraries
-  set sdc $::env(SDC)
-} else {
-  error "eco: LEVEL is $level, not part or top"
-}
+source [file dirname [info script]]/eco_setup.tcl
 # ECO_SOURCE names the stage whose database is repaired (6_route unless set), and ECO_SPEF its parasitics.
 set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_route"}]
 set source_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$out/6_route.spef"}]
@@ -200,36 +185,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $swapped cells swapped to another flavour in place, $changed cells added, changed or moved, $removed removed, [dict size $touched] nets cleared by the stage, $open nets to route"
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the stage did not clear,
-# beside a cell that moved (the partition, run r12). That net loses its wires too, and the router starts
-# again, at most five times. Its output goes through a file, where the pin is read, and then to the log.
-proc route_changed_nets {options attempts} {
-  global block reports
-  for {set attempt 1} {1} {incr attempt} {
-    set log $reports/6_eco.route_$attempt.log
-    utl::redirectFileBegin $log
-    set failed [catch {detailed_route {*}$options} message]
-    utl::redirectFileEnd
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    puts -nonewline $text
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= $attempts} {
-      error "eco: detailed routing stopped in attempt $attempt: $message"
-    }
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "eco: $pin has no access point; net [$net getName] routed again"
-    }
-  }
-}
 # Guards beside the H-tree's wide wires
 # The router reads the routed H-tree's wires back at the layer's default width (0.032 um on M6 and M7), not
 # the tree's 0.16 um, so it put changed nets 0.032 um from the real wire's edge where the wide wire needs
@@ -291,34 +246,15 @@ proc guard_wide_clock_wires {} {
   return $guards
 }
 set guards [expr {$level eq "top" ? [guard_wide_clock_wires] : {}}]
-route_changed_nets [list -output_drc $reports/6_eco.drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1] 5
-foreach guard $guards { odb::dbObstruction_destroy $guard }
-
-set violations 0
-if {[file exists $reports/6_eco.drc.rpt]} {
-  set handle [open $reports/6_eco.drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
+set handle [open $out/6_eco.guards w]
+foreach guard $guards {
+  set box [$guard getBBox]
+  puts $handle [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts "eco: $violations violations after detailed routing"
+close $handle
 
-write_db $out/6_eco.odb
-write_def $out/6_eco.def
-
-# slack on the new wires, extracted after the layout is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_eco.spef
-}
-report_corner_slack $reports/6_eco.summary.rpt
-if {$level eq "top"} {
-  source [file dirname [info script]]/clock_groups.tcl
-  file delete $reports/6_eco.clock.rpt
-  report_clock_pin_slew $reports/6_eco.clock.rpt extracted
-}
-report_check_types -max_slew -max_capacitance -violators > $reports/6_eco.electrical.rpt
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/6_eco.setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_eco.hold.rpt
+# The router runs in sessions of its own (flow/eco_route.tcl): a second detailed_route in the session where
+# the first stopped on a pin without access (DRT-1231) kept the first one's 1,534 markers through all its
+# passes (a trial on r15a's abstract).
+file delete $out/6_eco.blocked
+write_db $out/6_eco.unrouted.odb

@@ -72,6 +72,19 @@ $(PART_DIR)/6_swap.odb: $(PART_DIR)/6_swap.inputs
 
 part-swap: $(PART_DIR)/6_swap.odb
 
+# The ECO's routing, one attempt a session (flow/eco_route.tcl): an attempt that stops on pins without
+# access clears their nets and the next starts anew, at most five. $(1) is the environment, $(2) the level's
+# folder and $(3) its threads.
+define eco_route
+	for attempt in 1 2 3 4 5; do \
+	  if $(1) ECO_PHASE=route ECO_ROUTE_ATTEMPT=$$attempt openroad -exit -no_splash -threads $(3) flow/eco_route.tcl \
+	    > $(2)/logs/6_eco.route_$$attempt.log 2>&1; then cat $(2)/logs/6_eco.route_$$attempt.log >> $(2)/logs/6_eco.log; exit 0; fi; \
+	  cat $(2)/logs/6_eco.route_$$attempt.log >> $(2)/logs/6_eco.log; \
+	  [ -s $(2)/6_eco.blocked ] || { tail -20 $(2)/logs/6_eco.route_$$attempt.log; exit 1; }; \
+	  $(1) ECO_PHASE=unblock openroad -exit -no_splash -threads $(3) flow/eco_route.tcl >> $(2)/logs/6_eco.log 2>&1 || exit 1; \
+	done; echo "eco: routing stopped in five attempts"; exit 1
+endef
+
 # Slew and hold repair on the swapped partition, with the routed wires' parasitics (the swaps change no wire),
 # and routing of what it changed. Its router's first passes route only the nets that the stage cleared and
 # leave every other wire alone. Setup is the swap stage's: the ECO's hold repair keeps setup at zero.
@@ -87,7 +100,7 @@ PART_ECO_HOLD_MARGIN_PS := 10
 PART_ECO_STEPS := design hold
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS))
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" \
@@ -95,6 +108,7 @@ $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) \
 	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
 	  > $(PART_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_eco.log; exit 1; }
+	$(call eco_route,$(part_back_environment) LEVEL=part ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES),$(PART_DIR),$(PART_BACK_THREADS))
 	@cat $(PART_DIR)/reports/6_eco.before.rpt $(PART_DIR)/reports/6_eco.summary.rpt
 	@grep "^eco:" $(PART_DIR)/logs/6_eco.log
 

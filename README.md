@@ -99,7 +99,7 @@ floorplan and scan check, and `signoff run --early` on both levels.
 | `make top-place` | partition abstract, top synthesis, floorplan, power grid and placement in `build/ulc_top/` |
 | `make part-cts part-route part-final` | the partition's clock tree, routing, fill, GDS and extracted views |
 | `make part-swap` | the partition's timing repair by threshold-voltage swaps on its routed database, which moves no cell and changes no wire |
-| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed (the top's final stage reads it, the partition's routing did not converge in r12) |
+| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed (the top's final stage reads it; the partition's is outside its chain, since its routing did not converge) |
 | `make top-cts top-route top-final` | the top's H-tree and spine trees, routing, fill and GDS |
 | `make checks` | the project's checks of SLVT, hold buffers, floorplan, partial-sum hop, four-state simulation and IR shares |
 | `make scan-shift` | the scan shift simulation of both levels' final netlists |
