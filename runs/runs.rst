@@ -329,3 +329,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router); 0 (sign-off DRC); 2 (sign-off routing)
      - 9,842
      - r15_closure
+   * - r16t
+     - ulc_top, flow of a7be495 to 736cfa5 on r15a's abstract (trial, six threads)
+     - synthesis to the ECO stage; not a run of record
+     - +9.6 (flow's extraction, after the ECO)
+     - 0
+     - +6.6 at SS, -13.5 at FF (one endpoint)
+     - 0
+     - 0 (router)
+     -
+     - r16_closure
+   * - r16a
+     - ulc_part, 148358d (tree stage of f9fa378)
+     - synthesis to detailed routing, which was still running at this record (55 violations after its fifteenth pass); not signed off
+     - -70.3 (global route, after the slew rounds)
+     - -519
+     - +18.9 at SS, +4.3 at FF (global route)
+     - 0
+     -
+     -
+     - r16_closure

@@ -45,9 +45,11 @@ the top of run r15 (r15b, RTL of commit ca20c73 and flow of commit d4a6b61 with 
 on r14a's abstract and GDS), with flat timing across both; records `runs/r14_swaps_and_tree.rst` and
 `runs/r15_closure.rst`, table in `runs/runs.rst`. The top's whole recorded sign-off run r15b ended `SIGNOFF FAIL` with 22 checks passing (DRC, LVS, gatesim 22 of 22, mutants, coverage, power 235.7 mW, size and the die-area goal among them): it failed on electrical (cloned clock gates' SE pins) and routing (two M7 spacings beside the H-tree), which now have rows, and slack, clocks, RTL, IR and levels are open on theirs. The
 partition of r15 (r15a, commit b1f00a3) was routed and repaired but not signed off: its hold at FF and its slew
-came out worse than r14a's. The flow changes after r15b (2a3c52e, the route stage's balance taken out, the tree
-stage's far-sink buffers) have not been through a run. `make sim` passes all twelve runs on the RTL of this
-commit (48.6 s).
+came out worse than r14a's. Run r16 (record `runs/r16_closure.rst`) took this commit's flow changes through a
+partition (r16a, built from synthesis, not signed off) and a trial top on r15a's abstract (r16t, through the ECO
+stage: setup +9.6 ps at SS on the flow's extraction, no routing violation, no register clock pin over 60 ps);
+neither is a run of record, and the table above keeps the figures of r14a and r15b. `make sim` passes all twelve
+runs on the RTL of this commit (48.6 s).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
@@ -59,15 +61,19 @@ Closed:
 - The co-simulation of the top's RTL against its netlist drives three faults through the ports, and fails on a copy
   with one downdate register inverted (`make checks-rtl-cosim-downdate-selftest`).
 - The IR share check counts the path along the partitions' M5 straps (2.25% and 2.56% of 3% a rail, r14).
+- The partition's RTL check: with register arrays mapped to flip-flops ahead of synthesis, sign-off's check
+  passes 6 of 6 on the netlist that r16a is built from (`signoff run --only rtl`); its 'tool:' row is gone.
 - Hand-off views by `make views`, with a plain SDC per level, mode and corner.
 
 Open, each a row of `signoff/pending`:
 - `ulc_part:slack`, `ulc_part:electrical`: r14a's hold (-2.3 ps at SS, -0.9 ps at FF) and 16 slew pins.
 - `ulc_top:slack`: setup -27.5 ps at SS from `out_tready` into the output data registers' load enables.
 - `ulc_top:electrical`: 8 slew pins on cloned clock gates' SE pins; `ulc_top:clocks`: 2 clock pins at 67.8 ps.
+- `ulc_top:routing`: two M7 spacings beside the H-tree; the ECO stage now guards the tree's wide wires while it
+  routes (no routing violation in the r16t trial).
 - `flat_timing`: setup -13.7 ps at SS, and flop skew 133.8 ps against 100.
-- The 'tool:' rows `ulc_part:rtl`, `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in, and
-  `ulc_top:levels`, until the partition's own run passes.
+- The 'tool:' rows `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in, and `ulc_top:levels`,
+  until the partition's own run passes.
 
 Known weaknesses are in `doc/plan.rst`, section Known weaknesses.
 
