@@ -115,6 +115,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
+    # cells kept from resizing, such as the write-data roots, keep their flavour too
+    if {[$cell isDoNotTouch]} continue
     set master [[$cell getMaster] getName]
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} fast]} continue
     if {[[ord::get_db] findMaster $fast] eq "NULL"} continue
@@ -169,7 +171,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {[$master isBlock]} break
       set inputs [lmap term [$cell getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
       if {[$master isSequential]} { set inputs {} }
-      if {[regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} slow] \
+      if {![$cell isDoNotTouch] && [regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} slow] \
           && [[ord::get_db] findMaster $slow] ne "NULL"} {
         set output_pin [get_pins -quiet "[$cell getName]/[[$driver getMTerm] getName]"]
         set setup_slack [expr {$output_pin eq "" ? -1e9 : [get_property $output_pin slack_max]}]
