@@ -52,9 +52,22 @@ slew rounds the last global route read::
 The worst setup path runs from ``u_arbiter/shared_source[3][0]_reg`` (a scan flop driving 15 loads at 215 ps of
 slew) through the read select to ``u_downdate/buffer[190]_reg``: the slew rounds repair slew to 75% of the limit
 and do not repair setup, which the route stage's first repair had taken to -16.3 ps. Setup repair on the last
-round's parasitics is the next change. Detailed routing went from 21,675 violations after its first pass to 55
-after its fifteenth (07:03); it was still running when this record was written, and the swap and final stages
-follow it. No sign-off run was made on r16a.
+round's parasitics is the next change. Detailed routing went from 21,675 violations after its first pass to 8 after
+its twenty-fourth, the stage's limit (2 metal spacings, 4 end-of-line keep-outs, 1 end-of-line spacing, 1 cut
+spacing), where r15a's router had ended with none. The swap stage first stopped on a write-data root, which is
+kept from resizing (ODB-0368); it now leaves such cells' flavours alone (commit f259e00). On the flow's
+extraction::
+
+    slow  setup  wns    -93.1 ps   hold -8.0 ps (SS), +5.0 ps (FF)   before the swaps
+    slow  setup  wns    +10.0 ps   hold +1.1 ps (SS), +7.9 ps (FF)   after 31 swaps
+    vt_swap: slew round 0, 20 pins over the limit, 1 drivers to SLVT
+
+SRAM 4's write data no longer misses hold at FF (r15a: -26.5 ps), and the arbiter's read-data pins are off the
+slew list. The 20 pins left are all write-data spans into the fixed buffers of SRAMs 0 to 2, worst 452.7 ps at
+``sram_write_buffer_0_38/A``: their roots stand at the row's east end and drive the whole span west. Hold at SS
+is under the +5 ps bar by 3.9 ps. The final stage wrote the GDS and views (9,038.4 um2 of cells at the route
+stage). No sign-off run was made on r16a. Next: roots at each span's middle, or one for each half of the row,
+setup repair in the slew rounds, and the router's last violations.
 
 Write-data roots
 ~~~~~~~~~~~~~~~~

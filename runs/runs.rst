@@ -341,11 +341,11 @@ routing on. Area is standard-cell area without SRAMs.
      - r16_closure
    * - r16a
      - ulc_part, 148358d (tree stage of f9fa378)
-     - synthesis to detailed routing, which was still running at this record (55 violations after its fifteenth pass); not signed off
-     - -70.3 (global route, after the slew rounds)
-     - -519
-     - +18.9 at SS, +4.3 at FF (global route)
+     - synthesis to GDS through the swap stage; not signed off
+     - +10.0 (flow's extraction, after the swaps)
      - 0
-     -
-     -
+     - +1.1 at SS, +7.9 at FF (flow's extraction)
+     - 0
+     - 8 (router)
+     - 9,038
      - r16_closure

@@ -46,7 +46,8 @@ on r14a's abstract and GDS), with flat timing across both; records `runs/r14_swa
 `runs/r15_closure.rst`, table in `runs/runs.rst`. The top's whole recorded sign-off run r15b ended `SIGNOFF FAIL` with 22 checks passing (DRC, LVS, gatesim 22 of 22, mutants, coverage, power 235.7 mW, size and the die-area goal among them): it failed on electrical (cloned clock gates' SE pins) and routing (two M7 spacings beside the H-tree), which now have rows, and slack, clocks, RTL, IR and levels are open on theirs. The
 partition of r15 (r15a, commit b1f00a3) was routed and repaired but not signed off: its hold at FF and its slew
 came out worse than r14a's. Run r16 (record `runs/r16_closure.rst`) took this commit's flow changes through a
-partition (r16a, built from synthesis, not signed off) and a trial top on r15a's abstract (r16t, through the ECO
+partition (r16a, built from synthesis to GDS, not signed off: setup +10.0 ps, hold +1.1 ps at SS and +7.9 ps at
+FF on the flow's extraction, 20 write-data slew pins, 8 router violations) and a trial top on r15a's abstract (r16t, through the ECO
 stage: setup +9.6 ps at SS on the flow's extraction, no routing violation, no register clock pin over 60 ps);
 neither is a run of record, and the table above keeps the figures of r14a and r15b. `make sim` passes all twelve
 runs on the RTL of this commit (48.6 s).
