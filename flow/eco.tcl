@@ -127,12 +127,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# New, resized and moved cells, and cells whose pins changed nets, lose the wires of their nets, so the
-# router joins them again.
+# New, resized and moved cells lose the wires of all their nets, so the router joins them again. A cell
+# that kept its footprint and place but has a pin on another net (a load behind a new buffer) loses only
+# the wires of that pin's old and new nets: on r15a's routed partition, clearing every net of such cells
+# cleared 3,326 nets for 128 buffers, the registers' clock leaves among them, and the router did not
+# converge.
 set after [cell_states]
 set touched {}
 set changed 0
+set rewired 0
 set swapped 0
+proc touch_net {net} {
+  upvar touched touched
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
@@ -140,10 +148,21 @@ foreach inst [$block getInsts] {
     incr swapped
     continue
   }
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange [dict get $after $name] 0 1]} {
+    # same footprint and place: only the pins that changed nets
+    incr rewired
+    foreach iterm [$inst getITerms] old_name [lindex [dict get $before $name] 2] new_name [lindex [dict get $after $name] 2] {
+      if {$old_name eq $new_name} continue
+      foreach net_name [list $old_name $new_name] {
+        if {$net_name eq "-"} continue
+        touch_net [$block findNet $net_name]
+      }
+    }
+    continue
+  }
   incr changed
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    touch_net [$iterm getNet]
   }
 }
 set removed 0
@@ -183,7 +202,7 @@ set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr open }
 }
-puts "eco: $swapped cells swapped to another flavour in place, $changed cells added, changed or moved, $removed removed, [dict size $touched] nets cleared by the stage, $open nets to route"
+puts "eco: $swapped cells swapped to another flavour in place, $changed cells added, changed or moved, $rewired cells with pins on other nets, $removed removed, [dict size $touched] nets cleared by the stage, $open nets to route"
 
 # Guards beside the H-tree's wide wires
 # The router reads the routed H-tree's wires back at the layer's default width (0.032 um on M6 and M7), not

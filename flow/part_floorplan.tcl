@@ -206,41 +206,65 @@ foreach inst $macros {
 # Each write-data bit's net joins its five fixed buffers across the 112 um of the row's foot, where the
 # buses crowd. Routed, such a net was three to four times its half-perimeter long, and its inverter from
 # the arbiter gave 468 ps of slew at the fixed buffers against 125 ps on the placement estimate (run r15a).
-# A strong buffer of its own drives each bit's span, and the placer puts it among its loads. It is kept
-# from removal and resizing, and repair may still buffer either of its nets.
+# With one strong buffer a bit, which the placer put at the row's east end beside the arbiter, the span
+# still ran the row's whole length and 20 pins into SRAMs 0 to 2 read up to 453 ps extracted (run r16a).
+# Each bit now has a BUFx6f for the three western SRAMs and one for the two eastern ones, each placed at
+# its loads' middle after global placement (place_write_roots in flow/setup.tcl), so that no span reaches
+# more than one SRAM pitch (28 um) either way. Each span net is kept from repair, which keeps its root from
+# removal; repair may resize the roots and must be free to buffer the arbiter's net to them, which is why
+# the roots themselves are not kept (RSZ-3006, no buffer before a kept cell's pin).
 set root_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]]
 set roots 0
+set row_foot [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
 foreach net [$block getNets] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[string match sram_write_buffer_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      lappend loads $iterm
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
     }
   }
   if {[llength $loads] == 0} continue
   if {[llength $loads] != [llength $macros]} {
     error "floorplan: write-data net [$net getName] reaches [llength $loads] fixed buffers, not [llength $macros]"
   }
-  if {![regexp {^sram_write_buffer_\d+_(\d+)$} [[[lindex $loads 0] getInst] getName] -> bit]} {
-    error "floorplan: no bit in [[[lindex $loads 0] getInst] getName]"
+  if {![regexp {^sram_write_buffer_\d+_(\d+)$} [[[lindex $loads 0 1] getInst] getName] -> bit]} {
+    error "floorplan: no bit in [[[lindex $loads 0 1] getInst] getName]"
   }
-  set root [odb::dbInst_create $block $root_master "sram_write_root_$bit"]
-  set span [odb::dbNet_create $block "sram_write_span_$bit"]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $span
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  set loads [lsort -integer -index 0 $loads]
+  set west_count [expr {([llength $loads] + 1) / 2}]
+  foreach side {west east} group [list [lrange $loads 0 [expr {$west_count - 1}]] [lrange $loads $west_count end]] {
+    set root [odb::dbInst_create $block $root_master "sram_write_root_${bit}_$side"]
+    set span [odb::dbNet_create $block "sram_write_span_${bit}_$side"]
+    set sum_x 0
+    foreach load $group {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $span
+      incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+    }
+    [$root findITerm A] connect $net
+    [$root findITerm Y] connect $span
+    # on a row under the SRAMs' halo, in the row's orientation, so that its supply pins meet the rails
+    # in the grid's check, until placement puts it at its loads' middle
+    set root_x [expr {$sum_x / [llength $group]}]
+    set root_y [expr {$row_foot - [dbu [expr {$halo + 3 * $row_height}]]}]
+    set root_row {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$root_y >= [$box yMin] && $root_y < [$box yMax] && $root_x >= [$box xMin] && $root_x < [$box xMax]} {
+        set root_row $row
+        break
+      }
+    }
+    if {$root_row eq {}} { error "floorplan: no row under [$root getName]" }
+    set site_width [[$root_row getSite] getWidth]
+    lassign [$root_row getOrigin] row_x row_y
+    $root setOrient [$root_row getOrient]
+    $root setLocation [expr {$row_x + (($root_x - $row_x) / $site_width) * $site_width}] $row_y
+    $root setPlacementStatus PLACED
+    $span setDoNotTouch 1
+    incr roots
   }
-  [$root findITerm A] connect $net
-  [$root findITerm Y] connect $span
-  $root setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads] - [dbu [expr {2 * $row_height}]]}]
-  $root setPlacementStatus PLACED
-  $root setDoNotTouch 1
-  incr roots
 }
 puts "floorplan: $roots write-data roots"
 

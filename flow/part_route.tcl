@@ -56,13 +56,16 @@ detailed_placement -max_displacement {60 100}
 check_placement -verbose
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion_repair.rpt
 
-# Slew on the final global route
+# Slew, setup and hold on the final global route
 # Every global route detours the long nets in the band south of the SRAM row anew: after the repair above,
 # the second route gave the write-data spans 56 to 72 fF of wire for 110 um between pins and 91 pins over
 # the slew limit on its parasitics, where placement estimates showed none (run r16a's first route; in
 # r15a such nets were routed three to four times their half-perimeter and read up to 468 ps extracted).
-# Repair reads each route's own parasitics, down to 75% of the limit, and the design is routed globally
-# again, for up to three rounds until no pin is over the limit.
+# Repair reads each route's own parasitics, and the design is routed globally again, for up to three
+# rounds until nothing is left: slew down to 75% of the limit, then setup, then hold with
+# ROUTE_HOLD_MARGIN. With slew repair alone the last route read setup -70.3 ps, and hold at SS ended at
+# +1.1 ps on the flow's extraction after the swaps, under the +5 ps that the partition keeps for flat timing
+# (run r16a). Buffers stay in setup repair, since removing one would undo a slew repair.
 proc count_slew_violators {file} {
   report_check_types -max_slew -violators > $file
   set handle [open $file]
@@ -70,12 +73,25 @@ proc count_slew_violators {file} {
   close $handle
   return $count
 }
+proc worst_slack {side} {
+  set worst {}
+  foreach corner {slow fast} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    if {$worst eq {} || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set over [count_slew_violators $reports/6_groute.slew_$round.rpt]
-  puts "route: global route round $round, $over pins over the slew limit on its parasitics"
-  if {$over == 0 || $round > 3} break
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts [format "route: global route round %d, %d pins over the slew limit, setup %.1f ps, hold %.1f ps on its parasitics" \
+    $round $over $setup $hold]
+  if {($over == 0 && $setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN)) || $round > 3} break
   repair_design -slew_margin 25 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
   clear_sram_channels
   detailed_placement -max_displacement {60 100}
   check_placement -verbose

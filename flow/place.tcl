@@ -24,6 +24,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 move_registers_to_loads {ps_in_data*} [expr {$row_bottom - 3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 move_registers_to_drivers {ps_out_*} [expr {$row_bottom - 3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+place_write_roots
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

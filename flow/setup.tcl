@@ -92,6 +92,35 @@ proc report_cell_usage {file} {
   puts [join $lines "\n"]
 }
 
+# Write-data roots at their loads' middle
+# The floorplan gives each write-data bit one root buffer for the western SRAMs and one for the eastern
+# ones (sram_write_root_*). Between its loads and the arbiter's pin a root's wire length is the same
+# wherever it stands, so the global placer leaves it anywhere on that line, and it put r16a's single roots
+# at the row's east end. Each root goes to its loads' middle, two rows under the SRAMs' 1.08 um halo below
+# its lowest load, ahead of legalization; the arbiter's net to it is an ordinary net that repair buffers.
+proc place_write_roots {} {
+  set block [ord::get_db_block]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![string match sram_write_root_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} { error "placement: write-data root [$inst getName] drives nothing" }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    $inst setLocation $x [expr {[tcl::mathfunc::min {*}$ys] - 6 * $row_height}]
+    incr placed
+  }
+  puts "placement: $placed write-data roots at their loads' middle"
+}
+
 # Cells out of the channels between SRAMs
 # The channels' soft blockages bind the global placer only, and the detailed placer put repair's repeaters
 # inside them: a partial-sum input's repeater in the channel west of the last SRAM took 610 um of global

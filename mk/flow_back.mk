@@ -32,13 +32,17 @@ PART_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 PART_ROUTE_PASSES := 24
 # Detailed routing on twelve threads took 25 GB and was stopped for memory, so routing keeps to eight.
 PART_ROUTE_THREADS := 8
-part_route_settings = $(part_back_settings) $(PART_LAYER_ADJUSTMENTS) $(PART_ROUTE_PASSES) $(PART_ROUTE_THREADS)
+# Hold margin of the repair on the global routes' own parasitics, which read closer to the extracted
+# partition than placement estimates: sign-off's bar for the partition is +5 ps.
+PART_ROUTE_HOLD_MARGIN_PS := 10
+part_route_settings = $(part_back_settings) $(PART_LAYER_ADJUSTMENTS) $(PART_ROUTE_PASSES) $(PART_ROUTE_THREADS) $(PART_ROUTE_HOLD_MARGIN_PS)
 
 $(PART_DIR)/6_route.inputs: $(PART_DIR)/5_cts.odb FORCE
 	$(call content_stamp,$< flow/part_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings))
 
 $(PART_DIR)/6_route.odb: $(PART_DIR)/6_route.inputs
 	$(part_back_environment) THREADS=$(PART_ROUTE_THREADS) LAYER_ADJUSTMENTS="$(PART_LAYER_ADJUSTMENTS)" ROUTE_PASSES=$(PART_ROUTE_PASSES) \
+	  ROUTE_HOLD_MARGIN=$(PART_ROUTE_HOLD_MARGIN_PS) \
 	  openroad -exit -no_splash -threads $(PART_ROUTE_THREADS) flow/part_route.tcl \
 	  > $(PART_DIR)/logs/6_route.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_route.log; exit 1; }
 	@cat $(PART_DIR)/reports/6_groute_repair.summary.rpt
@@ -88,23 +92,27 @@ endef
 # Slew and hold repair on the swapped partition, with the routed wires' parasitics (the swaps change no wire),
 # and routing of what it changed. Its router's first passes route only the nets that the stage cleared and
 # leave every other wire alone. Setup is the swap stage's: the ECO's hold repair keeps setup at zero.
-# The final stage does not read it: on r15a's routed database, slew and hold repair alone added 128
-# buffers and resized 13 cells, legalization moved 1,929 cells and cleared 3,326 nets, a full global route gave them guides (the
-# incremental one had run 31 minutes on one thread when it was stopped), and the router stopped
-# on a pin without access (DRT-1231); its second attempt stood at 15,683 violations at 40% of its first
-# pass when the kernel ended it for memory (23 GB at six threads). An earlier ECO with setup repair as
-# well left 2,291 violations after three router passes (run r12).
+# The stage clears only the nets whose pins changed: on r15a's routed database, clearing every net of each
+# cell behind a new buffer cleared 3,326 nets for 128 buffers, and the router did not converge (its second
+# attempt stood at 15,683 violations at 40% of its first pass when the kernel ended it for memory, 23 GB at
+# six threads). The global route is the full one, with the route stage's adjustments, and the untouched nets
+# keep their guides: the incremental mode first routed the whole partition again on one thread for over
+# 20 minutes. On r16a's routed database the stage added 5 cells and cleared 10 nets, yet its router stopped
+# on a pin without access in each of three attempts (two pins, then one, then one in its third pass), read
+# 962 violations after its first pass and 799 after its second (about 20 minutes a pass), and was stopped.
+# The final stage does not read it.
 PART_ECO_ROUTE_PASSES := 10
 PART_ECO_SLEW_MARGIN := 10
 PART_ECO_HOLD_MARGIN_PS := 10
 PART_ECO_STEPS := design hold
+PART_ECO_GLOBAL_ROUTE := full
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS))
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" \
-	  ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) ECO_SETUP_MARGIN=0 \
+	  ECO_GLOBAL_ROUTE=$(PART_ECO_GLOBAL_ROUTE) LAYER_ADJUSTMENTS="$(PART_LAYER_ADJUSTMENTS)" ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) ECO_SETUP_MARGIN=0 \
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) \
 	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \
 	  > $(PART_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(PART_DIR)/logs/6_eco.log; exit 1; }
@@ -121,7 +129,7 @@ part_gds_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VT),$(
 part_gds_cells = $(foreach vt,$(PART_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
 # The final stage reads the swap stage's database, since the routing ECO above does not converge on the
-# partition (runs r12, r13 and r15a).
+# partition (runs r12, r13, r15a and r16a).
 PART_ROUTED_STAGE := 6_swap
 
 $(PART_DIR)/6_final.inputs: $(PART_DIR)/$(PART_ROUTED_STAGE).odb FORCE
