@@ -206,15 +206,19 @@ foreach inst $macros {
 # Each write-data bit's net joins its five fixed buffers across the 112 um of the row's foot, where the
 # buses crowd. Routed, such a net was three to four times its half-perimeter long, and its inverter from
 # the arbiter gave 468 ps of slew at the fixed buffers against 125 ps on the placement estimate (run r15a).
-# With one strong buffer a bit, which the placer put at the row's east end beside the arbiter, the span
-# still ran the row's whole length and 20 pins into SRAMs 0 to 2 read up to 453 ps extracted (run r16a).
-# Each bit now has a BUFx6f for the three western SRAMs and one for the two eastern ones, each placed at
-# its loads' middle after global placement (place_write_roots in flow/setup.tcl), so that no span reaches
-# more than one SRAM pitch (28 um) either way. Each span net is kept from repair, which keeps its root from
-# removal; repair may resize the roots and must be free to buffer the arbiter's net to them, which is why
-# the roots themselves are not kept (RSZ-3006, no buffer before a kept cell's pin).
+# With one strong buffer a bit in the strip east of the last SRAM, beside the arbiter, the span still ran
+# the row's whole length and 20 pins into SRAMs 0 to 2 read up to 453 ps extracted (run r16a).
+# Each bit now has two BUFx6f in a chain along its span: the eastern root, beside the arbiter, drives the
+# two eastern SRAMs' buffers and the western root, which stands at the third SRAM's buffer and drives the
+# three western ones (place_write_roots in flow/setup.tcl), so that no root drives more than about 56 um of
+# span and the wire keeps the row's length. A western root at its loads' middle, fed from the arbiter, made
+# each bit's wire half as long again, pulled the arbiter west and overflowed the first global route in 15
+# and 589 gcells around the last SRAM (run r17a's first attempts). Each span net is kept from repair, which keeps
+# its root from removal; repair may resize the roots and must be free to buffer the arbiter's net to the
+# chain, which is why the roots themselves are not kept (RSZ-3006, no buffer before a kept cell's pin).
 set root_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[string map {VT ""} [lindex $::env(SYNTH_VT) 0]]]
 set roots 0
+set spans {}
 set row_foot [tcl::mathfunc::min {*}[lmap macro $macros { [$macro getBBox] yMin }]]
 foreach net [$block getNets] {
   set loads {}
@@ -232,7 +236,9 @@ foreach net [$block getNets] {
   }
   set loads [lsort -integer -index 0 $loads]
   set west_count [expr {([llength $loads] + 1) / 2}]
-  foreach side {west east} group [list [lrange $loads 0 [expr {$west_count - 1}]] [lrange $loads $west_count end]] {
+  # the eastern root from the arbiter's net, the western one from the eastern span
+  set feed $net
+  foreach side {east west} group [list [lrange $loads $west_count end] [lrange $loads 0 [expr {$west_count - 1}]]] {
     set root [odb::dbInst_create $block $root_master "sram_write_root_${bit}_$side"]
     set span [odb::dbNet_create $block "sram_write_span_${bit}_$side"]
     set sum_x 0
@@ -242,10 +248,11 @@ foreach net [$block getNets] {
       $iterm connect $span
       incr sum_x [lindex [[$iterm getInst] getLocation] 0]
     }
-    [$root findITerm A] connect $net
+    [$root findITerm A] connect $feed
     [$root findITerm Y] connect $span
+    set feed $span
     # on a row under the SRAMs' halo, in the row's orientation, so that its supply pins meet the rails
-    # in the grid's check, until placement puts it at its loads' middle
+    # in the grid's check, until placement puts it by its loads
     set root_x [expr {$sum_x / [llength $group]}]
     set root_y [expr {$row_foot - [dbu [expr {$halo + 3 * $row_height}]]}]
     set root_row {}
@@ -262,9 +269,13 @@ foreach net [$block getNets] {
     $root setOrient [$root_row getOrient]
     $root setLocation [expr {$row_x + (($root_x - $row_x) / $site_width) * $site_width}] $row_y
     $root setPlacementStatus PLACED
-    $span setDoNotTouch 1
+    lappend spans $span
     incr roots
   }
+}
+# kept once the chains are joined (ODB-0373, no pin joins a kept net)
+foreach span $spans {
+  $span setDoNotTouch 1
 }
 puts "floorplan: $roots write-data roots"
 

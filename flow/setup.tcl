@@ -92,33 +92,44 @@ proc report_cell_usage {file} {
   puts [join $lines "\n"]
 }
 
-# Write-data roots at their loads' middle
-# The floorplan gives each write-data bit one root buffer for the western SRAMs and one for the eastern
-# ones (sram_write_root_*). Between its loads and the arbiter's pin a root's wire length is the same
-# wherever it stands, so the global placer leaves it anywhere on that line, and it put r16a's single roots
-# at the row's east end. Each root goes to its loads' middle, two rows under the SRAMs' 1.08 um halo below
-# its lowest load, ahead of legalization; the arbiter's net to it is an ordinary net that repair buffers.
+# Write-data roots along their spans
+# The floorplan gives each write-data bit a chain of two root buffers along its span (sram_write_root_*).
+# A root's wire length is the same anywhere on the line between its feed and its loads, so the global placer
+# leaves it anywhere there, and it put r16a's single roots at the row's east end. After global placement,
+# each western root goes to its easternmost load's x, two rows under the SRAMs' 1.08 um halo below its lowest
+# load, where the eastern span passes, and each eastern root beside the arbiter's gate that feeds it, as
+# r16a's roots stood. An eastern root in the strip east of the last SRAM drew the arbiter's 128 nets through
+# the SRAM's south-east corner, where its read data leaves, and the first global route overflowed in 70
+# gcells there (run r17a's third attempt). Legalization then finds each root's site.
 proc place_write_roots {} {
   set block [ord::get_db_block]
-  set row [[lindex [$block getRows] 0] getSite]
-  set row_height [$row getHeight]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set placed 0
   foreach inst [$block getInsts] {
     if {![string match sram_write_root_* [$inst getName]]} continue
+    if {[string match *_east [$inst getName]]} {
+      set driver {}
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq {}} { error "placement: no driver for write-data root [$inst getName]" }
+      $inst setLocation {*}[$driver getLocation]
+      incr placed
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] eq $inst} continue
+      if {![string match sram_write_buffer_* [[$iterm getInst] getName]]} continue
       lassign [[$iterm getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
     }
     if {[llength $xs] == 0} { error "placement: write-data root [$inst getName] drives nothing" }
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    $inst setLocation $x [expr {[tcl::mathfunc::min {*}$ys] - 6 * $row_height}]
+    $inst setLocation [tcl::mathfunc::max {*}$xs] [expr {[tcl::mathfunc::min {*}$ys] - 6 * $row_height}]
     incr placed
   }
-  puts "placement: $placed write-data roots at their loads' middle"
+  puts "placement: $placed write-data roots placed along their spans"
 }
 
 # Cells out of the channels between SRAMs
