@@ -1171,12 +1171,18 @@ Flow and tools
 - The partition's routing ECO stops on a pin without an access point beside a moved cell (DRT-1231), reroutes
   that pin's net and starts again. Its passes did not converge there (run r12, a trial on r13's database with
   1,795 violations at 60% of its first pass, and one on r15a's with 15,683 at 40% after slew and hold repair
-  alone, which the kernel ended for memory at 23 GB). The partition is therefore repaired by flavour swaps
-  after routing, and its slew is repaired on the global routes' own parasitics before detailed routing.
+  alone, which the kernel ended for memory at 23 GB). On r16a's routed database the stage cleared only the
+  10 nets whose pins changed, for 5 new cells, and its router still stopped on a pin without access in each of
+  three attempts, on cells that nothing had moved (pin access itself reported none), and read 962 and then 799
+  markers in its first two passes at about 20 minutes each (run r17). The partition is therefore repaired by
+  flavour swaps after routing, and its slew, setup and hold are repaired on the global routes' own parasitics
+  before detailed routing.
 - Long nets in the band south of the partition's SRAM row are routed three to four times their
   half-perimeter (run r15a: 176 to 183 um for 46 to 56 um between pins), and each full global route detours a
   different set of nets. The route stage's slew rounds went from 91 to 11 pins over the limit on the global
-  route's parasitics and back to 30 on the last route (run r16a).
+  route's parasitics and back to 30 on the last route (run r16a). With setup and hold repaired in the rounds
+  too, a repair that met both on one route's parasitics read setup -92.1 ps and hold -30.3 ps on the next
+  route's (run r17a, round 2); the cause is not yet measured.
 - With the timing tools loaded, a master swap in this OpenROAD marks the cell's nets for the global router,
   which drops their wires in its incremental mode and stops on signal 11 outside it. The swap stage makes its
   swaps in a session with the database alone and checks that every routed net keeps its wire. Its first version
@@ -1185,7 +1191,8 @@ Flow and tools
 - The ECO stage's router reads the H-tree's 0.16 um wires back at the default width. It left seven spacing
   markers beside the bar in run r13, none in r14b and two in r15b. Bounding the changed nets below M6 stopped
   the router instead (DRT-0415, run r14). The stage now puts obstructions of default width along both sides of
-  each wide segment while it routes, and takes them out before it writes the layout; no run has used them yet.
+  each wide segment while it routes, and takes them out before it writes the layout. The trial tops r16t and
+  r17t, on r15a's and r16a's abstracts, routed with them to no violation; no top of record has used them yet.
 - The tree stage estimates every clock wire alike. The taps use the H-tree's own wire values, calibrated once on
   r13's extracted database (2.5 ohm/um, 0.20 fF/um), which must be measured again if the H-tree's width or
   layers change.
@@ -1203,7 +1210,8 @@ Flow and tools
   end, which are the top's setup misses of run r14b.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode. Sign-off
   times them, the flow does not.
-- ``make ci`` took 2,919 s (about 49 minutes) in the last CI run, against the aim of 20 minutes.
+- ``make ci`` took 7,095 s (about two hours) in the last landing's CI run, against the aim of 20 minutes and
+  inside the cut at 180.
 - ``flow/port_registers.tcl`` repeats one search for input and output registers, and ``checks/rtl_cosim.py`` two
   short stimulus loops (the ``duplicates`` tool lists both).
 - The two levels' synthesis scripts, their route scripts, and a procedure of the top's clock-tree and final

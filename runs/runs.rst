@@ -349,3 +349,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 8 (router)
      - 9,038
      - r16_closure
+   * - r17t
+     - ulc_top, flow of 75e94c0 on r16a's abstract (trial, six threads)
+     - synthesis to the ECO stage; not a run of record
+     - +6.3 (flow's extraction, after the ECO)
+     - 0
+     - +5.7 at SS, +0.5 at FF (flow's extraction)
+     - 0
+     - 0 (router)
+     -
+     - r17_closure
+   * - r17a
+     - ulc_part, beae240 (route stage of 75e94c0)
+     - floorplan to the route stage's global-route rounds; stopped in the third round for the landing, not routed
+     - -92.1 (global route, round 2)
+     - -
+     - -30.3 (global route, round 2, worst of SS and FF)
+     - 0
+     -
+     - 9,056 (tree stage)
+     - r17_closure

@@ -43,14 +43,16 @@ power and drop rest on typical-only SRAM views (the top's also on the partition'
 The design is not signed off. The figures come from the partition of run r14 (r14a, flow of commit 5bdba2d) and
 the top of run r15 (r15b, RTL of commit ca20c73 and flow of commit d4a6b61 with the tree stage of 8f50f30, built
 on r14a's abstract and GDS), with flat timing across both; records `runs/r14_swaps_and_tree.rst` and
-`runs/r15_closure.rst`, table in `runs/runs.rst`. The top's whole recorded sign-off run r15b ended `SIGNOFF FAIL` with 22 checks passing (DRC, LVS, gatesim 22 of 22, mutants, coverage, power 235.7 mW, size and the die-area goal among them): it failed on electrical (cloned clock gates' SE pins) and routing (two M7 spacings beside the H-tree), which now have rows, and slack, clocks, RTL, IR and levels are open on theirs. The
-partition of r15 (r15a, commit b1f00a3) was routed and repaired but not signed off: its hold at FF and its slew
-came out worse than r14a's. Run r16 (record `runs/r16_closure.rst`) took this commit's flow changes through a
-partition (r16a, built from synthesis to GDS, not signed off: setup +10.0 ps, hold +1.1 ps at SS and +7.9 ps at
-FF on the flow's extraction, 20 write-data slew pins, 8 router violations) and a trial top on r15a's abstract (r16t, through the ECO
-stage: setup +9.6 ps at SS on the flow's extraction, no routing violation, no register clock pin over 60 ps);
-neither is a run of record, and the table above keeps the figures of r14a and r15b. `make sim` passes all twelve
-runs on the RTL of this commit (48.6 s).
+`runs/r15_closure.rst`, table in `runs/runs.rst`. The top's whole recorded sign-off run r15b ended `SIGNOFF FAIL` with 22 checks passing (DRC, LVS, gatesim 22 of 22, mutants, coverage, power 235.7 mW, size and the die-area goal among them): it failed on electrical (cloned clock gates' SE pins) and routing (two M7 spacings beside the H-tree), which now have rows, and slack, clocks, RTL, IR and levels are open on theirs. Runs r15a
+and r16a (partitions built to GDS, records `runs/r15_closure.rst` and `runs/r16_closure.rst`) were not signed
+off: r16a read setup +10.0 ps, hold +1.1 ps at SS and +7.9 ps at FF on the flow's extraction, with 20
+write-data slew pins and 8 router violations. Run r17 (record `runs/r17_closure.rst`) tried the partition's
+routing ECO on r16a, which did not converge, rebuilt the partition with two write-data roots a bit in a chain
+along each span (r17a, judged at global route only: no write-data pin on the slew lists, but setup -92.1 ps and hold -30.3 ps on the second round's route; not routed), and took the ECO stage's narrower clearing through a trial top on
+r16a's abstract (r17t: setup +6.3 ps, hold +5.7 ps at SS and +0.5 ps at FF on the flow's extraction, no
+routing violation, no slew pin, no register clock pin over 60 ps). Neither r16 nor r17 is a run of record, and
+the table above keeps the figures of r14a and r15b. `make sim` passes all twelve runs on the RTL of this commit
+(57.7 s in this session, beside a partition run).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
