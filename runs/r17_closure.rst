@@ -113,8 +113,10 @@ Its rounds now repair slew, setup and hold on each global route's own parasitics
     route: global route round 1, 34 pins over the slew limit, setup -16.9 ps, hold 5.0 ps on its parasitics
     route: global route round 2, 17 pins over the slew limit, setup -92.1 ps, hold -30.3 ps on its parasitics
 
-The third round's repair ran, and its global route was still running when this record was written for the
-landing, 55 minutes into the route stage's rounds; the session's stop ends it. Detailed routing, the swaps and
+The third round's repair ran, and its global route was still in its congestion iterations when this record was
+written for the landing, having dropped the tree's non-default rule on three clock roots to reduce congestion
+(``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_load_clk``, and
+``clknet_0_u_readback/rdata_clk`` and one load-queue entry clock); the session's stop ends it. Detailed routing, the swaps and
 the final stage did not run, and no extracted figure exists for r17a. Before routing, its cell area was 9,055.7 um2 at the
 tree stage (71,538 cells, 13,464 buffers).
 
