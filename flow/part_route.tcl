@@ -33,39 +33,23 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corner_slack $reports/6_groute.summary.rpt
 
-# Repair on the global route's parasitics. In the router's incremental mode, closing the repair
-# rerouted the touched nets by maze routing for over 25 minutes on one thread after 163 setup endpoints,
-# and hold repair had not finished 600 endpoints after 20 minutes, where a whole global route takes
-# about a minute. So the repair reads the first route's parasitics, the short hold paths are repaired on
-# placement estimates, and the design is routed globally again afterwards.
+# Repair on the global route's parasitics, in rounds, with the routes kept
+# Every repair here reads the global route's parasitics, so the router reroutes the nets that repair
+# changes as it goes, and only the nets that legalization then moves are routed again, incrementally.
+# The whole design is never routed again from scratch: a second global route of an unchanged placement
+# moved SRAM 4's clock pin by 16 ps and the registers' by -16 to +6 ps, and a whole route after repair
+# moved register clocks by -30 to +17 ps and SRAM clocks by up to 103 ps at FF, with hold at -83.4 ps on
+# SRAM 4's address where the route before had read +0.8 ps (probe r18p on r17a's tree database). The
+# SRAMs' clock trunk and risers run through the band under the SRAM row, where the router detours them
+# differently every time (the trunk took 287 um for 112 um of span), and each whole route undid the last
+# round's repair: in r17a, setup went from -16.9 to -92.1 ps and hold from +5.0 to -30.3 ps between
+# rounds 1 and 2.
 # Slew is repaired to 75% of its limit and capacitance to 80%: on global-route estimates at 80% the
 # stage left 16 pins over the 320 ps slew limit on the routed partition's extracted parasitics, the
 # partial-sum input wires worst at 400 ps (run r14a; 167 pins and 513 ps in run r12 at the full limit).
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-clear_sram_channels
-detailed_placement -max_displacement {60 100}
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-
-# The nets that hold repair split get their slew repaired again.
-estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 20
-clear_sram_channels
-detailed_placement -max_displacement {60 100}
-check_placement -verbose
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion_repair.rpt
-
-# Slew, setup and hold on the final global route
-# Every global route detours the long nets in the band south of the SRAM row anew: after the repair above,
-# the second route gave the write-data spans 56 to 72 fF of wire for 110 um between pins and 91 pins over
-# the slew limit on its parasitics, where placement estimates showed none (run r16a's first route; in
-# r15a such nets were routed three to four times their half-perimeter and read up to 468 ps extracted).
-# Repair reads each route's own parasitics, and the design is routed globally again, for up to three
-# rounds until nothing is left: slew down to 75% of the limit, then setup, then hold with
-# ROUTE_HOLD_MARGIN. With slew repair alone the last route read setup -70.3 ps, and hold at SS ended at
-# +1.1 ps on the flow's extraction after the swaps, under the +5 ps that the partition keeps for flat timing
-# (run r16a). Buffers stay in setup repair, since removing one would undo a slew repair.
+# Setup repair removes no buffer, since removing one would undo a slew repair, and a removal under the
+# incremental router stopped a top's route with GRT-0228. Up to four rounds of repair, until no pin is
+# over the slew limit, setup is met and hold has ROUTE_HOLD_MARGIN.
 proc count_slew_violators {file} {
   report_check_types -max_slew -violators > $file
   set handle [open $file]
@@ -81,21 +65,41 @@ proc worst_slack {side} {
   }
   return $worst
 }
+# The SRAMs' clock arrivals at FF, where their hold binds, and the registers' spread
+proc clock_arrival_summary {} {
+  set srams {}
+  set registers {}
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners fast]} continue
+      set time [sta::time_sta_ui [dict get $corners fast]]
+      if {[string match */u_ram/clk [sta::get_full_name $pin]]} {
+        lappend srams [format %.1f $time]
+      } else {
+        lappend registers $time
+      }
+    }
+  }
+  return [format "SRAM clocks %s ps, registers %.1f to %.1f ps at FF" [join $srams " "] \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+}
 for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set over [count_slew_violators $reports/6_groute.slew_$round.rpt]
   set setup [worst_slack max]
   set hold [worst_slack min]
-  puts [format "route: global route round %d, %d pins over the slew limit, setup %.1f ps, hold %.1f ps on its parasitics" \
-    $round $over $setup $hold]
-  if {($over == 0 && $setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN)) || $round > 3} break
+  puts [format "route: global route round %d, %d pins over the slew limit, setup %.1f ps, hold %.1f ps on its parasitics; %s" \
+    $round $over $setup $hold [clock_arrival_summary]]
+  if {($over == 0 && $setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN)) || $round > 4} break
   repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  global_route -start_incremental
   clear_sram_channels
   detailed_placement -max_displacement {60 100}
   check_placement -verbose
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/6_route.congestion_repair.rpt
+  file delete -force $reports/6_route.congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/6_route.congestion_repair.rpt
 }
 
 # A few gcells beside the east pins, where port and hold buffers crowd, can overflow by a track or two
