@@ -104,10 +104,14 @@ for {set round 1} {1} {incr round} {
 
 # A few gcells beside the east pins, where port and hold buffers crowd, can overflow by a track or two
 # after repair. Detailed routing goes on, and its violation count below is the stage's gate.
+# The incremental routes write their congestion into the first route's report, which held nothing when
+# the first route passed above, whatever file -end_incremental names (run r18a: two gcells there, none in
+# the file named).
 set overflow 0
-if {[file exists $reports/6_route.congestion_repair.rpt]} {
-  set handle [open $reports/6_route.congestion_repair.rpt]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
+foreach file [list $reports/6_route.congestion.rpt $reports/6_route.congestion_repair.rpt] {
+  if {![file exists $file]} continue
+  set handle [open $file]
+  incr overflow [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
 puts "route: $overflow congested global route cells after repair"
