@@ -50,6 +50,24 @@ source [file dirname [info script]]/clock_groups.tcl
 detailed_placement
 buffer_far_clock_sinks 40
 
+# The tree builder clones a clock gate whose registers lie far apart: each detector chain's gate got a
+# clone 180 um from it, by its half of the 288 registers, and the clone's scan-enable and enable pins
+# stayed on the original's nets. Repair skips the scan-enable net under case analysis, so those pins
+# read 606 ps of slew against 320 at sign-off (runs r15b and r17t). The scan controls' nets are
+# repaired free once more, as at placement.
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} { incr cloned_gates }
+}
+puts "cts: $cloned_gates clock gates cloned by the tree builder"
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+
 # Each Gram SRAM's clock pin joins the nearest ungated leaf net of the core tap that clocks registers.
 set leaves {}
 foreach inst [$block getInsts] {
