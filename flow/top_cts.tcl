@@ -166,19 +166,12 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set port_pins [port_registers]
 append tree_report "\n" [report_port_registers $port_pins built]
-# out_tready reaches the output register's 129 load enables through about 400 ps of buffering and select
-# logic, 405 ps after the reference, and missed setup by 27.5 ps at SS on registers clocked at the mean
-# (run r15b). Its capture registers are clocked 30 ps after the mean, inside sign-off's window of 45.2 ps
-# about the port registers' mean; their output paths to out_tdata have over 300 ps to spare.
-set ready_registers {}
-foreach pin [sta::get_fanout -from [get_ports out_tready] -endpoints_only -flat] {
-  if {[get_property $pin is_port]} continue
-  set cell [get_cells -of_objects $pin]
-  if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} { dict set ready_registers [get_full_name $cell] [get_pins [get_full_name $cell]/CLK] }
-}
-set ready_registers [dict values $ready_registers]
-puts "cts: [llength $ready_registers] registers capture from out_tready"
-balance_port_registers $port_pins clock_delay_port $ready_registers 30.0
+# The output FIFO stands at the spine's north end, by the out_ pins, so out_tready reaches its load enables
+# without crossing the die, and its capture registers sit at the mean like every port register. In trial
+# r17t the FIFO stood at the south end: the ready path crossed 290 um through four buffers (154 ps), and
+# with its capture registers clocked 30 ps late it still missed setup by 5.3 ps and broke sign-off's port
+# window by 1.6 ps (its sign-off pre-check); r15b, clocked at the mean, missed by 27.5 ps.
+balance_port_registers $port_pins clock_delay_port
 foreach inst [$block getInsts] {
   if {[string match clock_delay_port_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }

@@ -13,7 +13,41 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DF
 
 # The spine is sized for 56%, so the placer aims a little above it to keep the logic compact
 # around its pins and the partitions' edges.
+# The output FIFO's output register goes to the spine's north end, where out_ leaves (Shishi-ULC
+# architecture, section Floorplan). Left free, the placer put the whole FIFO by the join at the south end,
+# 290 um from the out_ pins, and out_tready crossed the die to the register's load enables (trial r17t).
+# The register's flops are held in rows at the north end while the placer runs, and are free again for
+# the tree, repair and legalization; the select gates between each flop's own output and the ready signal
+# follow them. A placement region for the FIFO's cells read the partitions into its fixed area, above its
+# own, and the placer diverged (GPL-0307, trial r18t's first attempt).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set channel [expr {20 * $row_height}]
+set spine_x0 [expr {[[[$block findInst u_part_nw] getBBox] xMax] + $channel}]
+set spine_x1 [expr {[[[$block findInst u_part_ne] getBBox] xMin] - $channel}]
+set core_top [[$block getCoreArea] yMax]
+set output_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_out_fifo/out_t* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend output_registers $inst
+  }
+}
+set output_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_registers]
+set pitch [expr {2 * [[[lindex $output_registers 0] getMaster] getWidth]}]
+set per_row [expr {($spine_x1 - $spine_x0) / $pitch}]
+set index 0
+foreach inst $output_registers {
+  set x [expr {$spine_x0 + ($index % $per_row) * $pitch}]
+  set y [expr {$core_top - (2 + 2 * ($index / $per_row)) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "placement: %d output register flops held in %d rows at the spine's north end during global placement" \
+  [llength $output_registers] [expr {($index + $per_row - 1) / $per_row}]]
 global_placement -timing_driven -density 0.65 -skip_io
+foreach inst $output_registers { $inst setPlacementStatus PLACED }
 
 # the spine's and the ring's scan chains by location, ahead of port buffering and repair
 stitch_top_scan_chains $::env(SPINE_SCAN_CHAINS) $::env(SYNCHRONIZERS)
