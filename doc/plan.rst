@@ -1182,7 +1182,13 @@ Flow and tools
   different set of nets. The route stage's slew rounds went from 91 to 11 pins over the limit on the global
   route's parasitics and back to 30 on the last route (run r16a). With setup and hold repaired in the rounds
   too, a repair that met both on one route's parasitics read setup -92.1 ps and hold -30.3 ps on the next
-  route's (run r17a, round 2); the cause is not yet measured.
+  route's (run r17a, round 2). Probe r18p measured the cause: routed again from scratch with nothing
+  changed, the same placement moved register clocks by -16 to +6 ps, and after a repair SRAM clocks by up
+  to 103 ps at FF, since the SRAMs' clock trunk and risers cross that band too. The route stage now routes
+  the design globally once and keeps those routes through its repair rounds, rerouting only what repair and
+  legalization change (commit 17cbbaa): in r18a the rounds went from setup -48.8 ps and hold -8.0 ps to
+  +10.1 and +10.3 ps, with no clock arrival moving after round 2. The band's routes still decide the
+  SRAMs' clock arrivals, which the first route fixes: they spread over 156.5 to 206.9 ps at FF there.
 - With the timing tools loaded, a master swap in this OpenROAD marks the cell's nets for the global router,
   which drops their wires in its incremental mode and stops on signal 11 outside it. The swap stage makes its
   swaps in a session with the database alone and checks that every routed net keeps its wire. Its first version
@@ -1208,10 +1214,19 @@ Flow and tools
 - The spine's core tap spreads its registers over about 80 ps once routed (441 to 483 ps on the tree stage's
   estimate). Registers on its early end lose against the port budgets' reference and against launches on its late
   end, which are the top's setup misses of run r14b.
+- The tree stage balances every clock group of a spine tap up to the tap's latest group. With the output register
+  held at the north end (commit 530ba21), trial r18t's group balancing took the late tap from a mean of 466.6 to
+  637.8 ps at SS and its latest registers (``g_edge[3].u_edge``'s load data registers) from at most 544.4 to
+  685.2 ps, over the 595 ps of insertion delay that flat timing allows (r17t: 508.2 ps mean, 560.3 ps at most);
+  the tree stage's hold repair then stopped on the setup margin at -178.2 ps, and the route stage's repair met
+  hold. Of the balancing's 234 delay buffers, six stand in one chain ahead of a tap's register tree
+  (``clkbuf_regs_1_``), below which the tap's clock gates hang; that a chain there also delays the gated groups,
+  and so lifts the tap's latest, fits the figures but is not shown. The top's routing ECO also left three shorts and a spacing by ``g_edge[2]`` in r18t, after
+  its router stopped on pins without access three times. Neither has been fixed yet.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode. Sign-off
   times them, the flow does not.
-- ``make ci`` took 7,095 s (about two hours) in the last landing's CI run, against the aim of 20 minutes and
-  inside the cut at 180.
+- ``make ci`` took 4,365 s (about 73 minutes) in the last landing's CI run (7,095 s the landing before),
+  against the aim of 20 minutes and inside the cut at 180.
 - ``flow/port_registers.tcl`` repeats one search for input and output registers, and ``checks/rtl_cosim.py`` two
   short stimulus loops (the ``duplicates`` tool lists both).
 - The two levels' synthesis scripts, their route scripts, and a procedure of the top's clock-tree and final

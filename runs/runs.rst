@@ -369,3 +369,23 @@ routing on. Area is standard-cell area without SRAMs.
      -
      - 9,056 (tree stage)
      - r17_closure
+   * - r18t
+     - ulc_top, flow of 530ba21 on r16a's abstract (trial, six threads)
+     - placement to the final stage, sign-off pre-check of slack, clocks, electrical and routing; not a run of record
+     - +10.9 (sign-off pre-check)
+     - 0
+     - +4.8 at FF (sign-off pre-check)
+     - 0
+     - 4 (router), 3 shorts
+     -
+     - r18_closure
+   * - r18a
+     - ulc_part, r17a's tree database (beae240) with the route stage of 17cbbaa; sign-off at 0b288d4
+     - route to GDS, whole recorded sign-off run: SIGNOFF PASS
+     - +23.4 (sign-off)
+     - 0
+     - +23.3 at SS, +11.1 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 9,097
+     - r18_closure

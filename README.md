@@ -16,23 +16,23 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 | Combining rate | clocks a subcarrier times `NUM_CMAC` at most 32.05 | 10.664 x 3 = 31.99 | r14 |
 | Combining MACs a partition | 3 or 4, the count nearest 28,000 cells | 3 | r01 |
 | Downdate time | fault flag to `fault_done` within 24,000 clocks, the second of two chains flagged together within the stated 43,224 | 19,936, and 39,870 for the second | r14 |
-| Coverage | 90% of lines and branches | top 99.75% and 99.50%, partition 100% and 100% | r15b, r14a |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (95.0%), partition 93.3% (100%) | r15b, r14a |
-| Setup and hold per level | slack at least 0 at SS and FF, both modes | partition setup +10.1 ps at SS, hold -2.3 ps at SS and -0.9 ps at FF (a miss). Top setup -27.5 ps at SS on `out_tready` (a miss), hold +4.0 ps (met) | r14a, r15b |
+| Coverage | 90% of lines and branches | top 99.75% and 99.50%, partition 100% and 100% | r15b, r18a |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (95.0%), partition 93.3% (100%) | r15b, r18a |
+| Setup and hold per level | slack at least 0 at SS and FF, both modes | partition setup +23.4 ps at SS, hold +23.3 ps at SS and +11.1 ps at FF (met). Top setup -27.5 ps at SS on `out_tready` (a miss), hold +4.0 ps (met) | r18a, r15b |
 | Flat timing, both levels | slack at least 0 at SS and FF | setup -13.7 ps at SS in `func` (a miss) and +491.5 ps in `shift`, hold 0.0 ps at SS and +0.8 ps at FF (met, without the 2 ps margin that the flow aims at) | r14a with r15b |
-| Cells per level | synthesized at most 90,000 a partition and 81,000 at the top, ceilings 120,000 and 108,000 | partition 59,673, top 53,731 in Yosys's count (sign-off's size check passes) | r14a, r15b |
-| Die area per level | outline goals of at most 27,282 um2 a partition and 131,625 um2 at the top | partition 27,281.6 um2 (149.472 x 182.52 um), top 131,624.74 um2 (355.32 x 370.44 um) | r14a, r14b |
+| Cells per level | synthesized at most 90,000 a partition and 81,000 at the top, ceilings 120,000 and 108,000 | partition 59,952 in sign-off's count, top 53,731 in Yosys's count (sign-off's size check passes at both) | r18a, r15b |
+| Die area per level | outline goals of at most 27,282 um2 a partition and 131,625 um2 at the top | partition 27,281.6 um2 (149.472 x 182.52 um), top 131,624.74 um2 (355.32 x 370.44 um) | r18a, r14b |
 | Starting utilization | 56% | partition 56.2%, spine 56.6% | r14 |
 | Channels | plain, at most 12 um | 5.4 to 5.508 um, no logic cell in them | r14 |
-| SLVT share | at most 28% of cells | partition 1.4%, top 1.6% | r14 |
-| Hold buffers | under 10% of cell area | partition 1.62% (1,896), top 3.32% (4,445) | r14 |
+| SLVT share | at most 28% of cells | partition 1.8%, top 1.6% | r18a, r14 |
+| Hold buffers | under 10% of cell area | partition 6.19% (7,725), top 3.32% (4,445) | r18a, r14 |
 | Flop skew | at most 100 ps across both levels | 133.8 ps at SS (a miss; 96.1 ps in r14) | r14a with r15b |
 | Insertion delay | at most 595 ps | 585.1 ps at SS | r14a with r15b |
 | H-tree tap spread | within 20 ps at SS | 2.2 ps | r14a with r15b |
-| Clock-pin slew | at most 60 ps at TT (sign-off's limit) | top 2 register clock pins over, worst 67.8 ps (a miss; 12 pins and 70.8 ps in r14b); partition met | r14a, r15b |
-| Static IR drop | 1% partition, 2% top, 3% a rail in all | partition 0.36% (VDD) and 0.44% (VSS), top's own cells 0.76% and 0.78%, sum with the strap path between them 2.25% and 2.56% | r14 |
+| Clock-pin slew | at most 60 ps at TT (sign-off's limit) | top 2 register clock pins over, worst 67.8 ps (a miss; 12 pins and 70.8 ps in r14b); partition met, worst 33.4 ps | r15b, r18a |
+| Static IR drop | 1% partition, 2% top, 3% a rail in all | partition 0.56% at sign-off (r18a); on r14: partition 0.36% (VDD) and 0.44% (VSS), top's own cells 0.76% and 0.78%, sum with the strap path between them 2.25% and 2.56% | r18a, r14 |
 | Partial-sum hop | register to register, only wire and buffers | met at both levels | r14 |
-| Port budgets | the specification's, per port group | partition hold -0.9 ps at FF on `ps_in_data[26]` (a miss). Top `out_tready` setup -27.5 ps at SS (a miss); `ld_valid` and `rx*_tvalid` met | r14a, r15b |
+| Port budgets | the specification's, per port group | partition met in both modes at SS, TT and FF. Top `out_tready` setup -27.5 ps at SS (a miss); `ld_valid` and `rx*_tvalid` met | r18a, r15b |
 
 The specification's cell limits are twice the planned 60,000 a partition and 54,000 at the top, and 1.5 times for a
 synthesized netlist. They were corrected after r14, whose size check at the top read the former 51,000. Timing,
@@ -40,19 +40,19 @@ power and drop rest on typical-only SRAM views (the top's also on the partition'
 
 ## Status
 
-The design is not signed off. The figures come from the partition of run r14 (r14a, flow of commit 5bdba2d) and
-the top of run r15 (r15b, RTL of commit ca20c73 and flow of commit d4a6b61 with the tree stage of 8f50f30, built
-on r14a's abstract and GDS), with flat timing across both; records `runs/r14_swaps_and_tree.rst` and
-`runs/r15_closure.rst`, table in `runs/runs.rst`. The top's whole recorded sign-off run r15b ended `SIGNOFF FAIL` with 22 checks passing (DRC, LVS, gatesim 22 of 22, mutants, coverage, power 235.7 mW, size and the die-area goal among them): it failed on electrical (cloned clock gates' SE pins) and routing (two M7 spacings beside the H-tree), which now have rows, and slack, clocks, RTL, IR and levels are open on theirs. Runs r15a
-and r16a (partitions built to GDS, records `runs/r15_closure.rst` and `runs/r16_closure.rst`) were not signed
-off: r16a read setup +10.0 ps, hold +1.1 ps at SS and +7.9 ps at FF on the flow's extraction, with 20
-write-data slew pins and 8 router violations. Run r17 (record `runs/r17_closure.rst`) tried the partition's
-routing ECO on r16a, which did not converge, rebuilt the partition with two write-data roots a bit in a chain
-along each span (r17a, judged at global route only: no write-data pin on the slew lists, but setup -92.1 ps and hold -30.3 ps on the second round's route; not routed), and took the ECO stage's narrower clearing through a trial top on
-r16a's abstract (r17t: setup +6.3 ps, hold +5.7 ps at SS and +0.5 ps at FF on the flow's extraction, no
-routing violation, no slew pin, no register clock pin over 60 ps). Neither r16 nor r17 is a run of record, and
-the table above keeps the figures of r14a and r15b. `make sim` passes all twelve runs on the RTL of this commit
-(57.7 s in this session, beside a partition run).
+The design is not signed off as a whole. The partition is: its run r18a (flow of commit 17cbbaa, whose route
+stage keeps the first global route through its repair rounds, on the floorplan and tree of commit beae240)
+ended its whole recorded sign-off run `SIGNOFF PASS` with 28 checks passing, at commit 0b288d4 (record
+`runs/r18_closure.rst`). The top's figures still come from run r15b (RTL of commit ca20c73 and flow of commit
+d4a6b61 with the tree stage of 8f50f30, built on r14a's abstract and GDS), whose whole recorded run ended
+`SIGNOFF FAIL`, and flat timing comes from r14a with r15b (records `runs/r14_swaps_and_tree.rst` and
+`runs/r15_closure.rst`, table in `runs/runs.rst`); no top stands on r18a yet. Two top trials on r16a's
+abstract were given a sign-off pre-check of slack, clocks, electrical and routing: r17t (flow of 75e94c0)
+missed setup by 5.3 ps on `out_tready`, the port window by 1.6 ps and the slew limit on eight cloned gates'
+scan-enable pins, and r18t (flow of 530ba21, the output register at the north end and the scan controls
+repaired after the tree) passed slack (+10.9 ps setup, +4.8 ps hold), clocks and electrical, with three
+shorts left by its ECO router and its late spine tap at 685 ps, over the 595 ps insertion-delay target. Neither
+trial is a run of record. `make sim` passes all twelve runs on the RTL of this commit (61.6 s in this session).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
@@ -67,16 +67,19 @@ Closed:
 - The partition's RTL check: with register arrays mapped to flip-flops ahead of synthesis, sign-off's check
   passes 6 of 6 on the netlist that r16a is built from (`signoff run --only rtl`); its 'tool:' row is gone.
 - Hand-off views by `make views`, with a plain SDC per level, mode and corner.
+- The partition's sign-off: r18a `SIGNOFF PASS`, hold +23.3 ps at SS and +11.1 ps at FF, no pin over a slew
+  limit, no router violation, DRC and LVS clean.
 
 Open, each a row of `signoff/pending`:
-- `ulc_part:slack`, `ulc_part:electrical`: r14a's hold (-2.3 ps at SS, -0.9 ps at FF) and 16 slew pins.
-- `ulc_top:slack`: setup -27.5 ps at SS from `out_tready` into the output data registers' load enables.
-- `ulc_top:electrical`: 8 slew pins on cloned clock gates' SE pins; `ulc_top:clocks`: 2 clock pins at 67.8 ps.
+- `ulc_top:slack`: setup -27.5 ps at SS from `out_tready` into the output data registers' load enables
+  (r18t passes it at a pre-check).
+- `ulc_top:electrical`: 8 slew pins on cloned clock gates' SE pins; `ulc_top:clocks`: 2 clock pins at 67.8 ps
+  (r18t passes both at a pre-check).
 - `ulc_top:routing`: two M7 spacings beside the H-tree; the ECO stage now guards the tree's wide wires while it
-  routes (no routing violation in the r16t trial).
+  routes (r17t passed routing at a pre-check; r18t's ECO left three shorts elsewhere).
 - `flat_timing`: setup -13.7 ps at SS, and flop skew 133.8 ps against 100.
 - The 'tool:' rows `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in, and `ulc_top:levels`,
-  until the partition's own run passes.
+  until a top of record stands on a partition GDS whose own run passed (r18a's).
 
 Known weaknesses are in `doc/plan.rst`, section Known weaknesses.
 
