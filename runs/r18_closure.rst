@@ -137,8 +137,21 @@ no pin over a limit at any corner. Flat hold across both levels needs a top on r
 
 A top on r18a's abstract (r18b, this commit's top flow, eight threads) was started after the partition's final
 stage. Its placement equals r18t's, and its tree stage read the same late tap (mean 637.9 ps, latest 684.8 ps
-at SS) and hold -162.0 ps at SS after its repair stopped on the setup margin; it was in the ECO stage at the
-landing, and no figure of it is of record.
+at SS) and hold -162.0 ps at SS after its repair stopped on the setup margin. Its ECO stage read setup
++7.7 ps and hold -3.7/-11.9 ps at SS/FF on the route's extraction, and +10.8 ps and +13.1/+4.5 ps after it;
+its router stopped on pins without access twice and left 27 violations in its third attempt. It was taken
+through its final stage after the landing's main commit and given the pre-check of slack, clocks, electrical and
+routing (from the top's own configuration)::
+
+    FAIL  electrical   13 of 14 items passed   (only: nothing fails under the pending row ulc_top:electrical)
+    FAIL  slack        48 of 49 items passed   (only: nothing fails under the pending row ulc_top:slack)
+    FAIL  clocks       16 of 17 items passed   (only: nothing fails under the pending row ulc_top:clocks)
+    OPEN  routing      27 router violations, shorts and spacings on M2 to M5 by g_edge[2] and u_ctrl/u_downdate at x 189 to 191 um, y 237 to 243 um
+    figures: setup_slack_ns=0.01081 hold_slack_ns=0.003696 port_skew_ns=0.0405 clock_slew_ps=45.537
+
+So on r18a's abstract the top meets setup (+10.8 ps), hold (+9.6 ps at SS, +3.7 ps at FF), slew and the clock
+checks at sign-off's extraction; the ECO router's violations, in the same place as r18t's, and the late tap
+(flat timing not run) keep it from a whole run. Not a run of record.
 
 Top
 ---

@@ -389,3 +389,13 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      - 9,097
      - r18_closure
+   * - r18b
+     - ulc_top, 947045e on r18a's abstract (eight threads)
+     - synthesis to the final stage, sign-off pre-check of slack, clocks, electrical and routing; not a run of record
+     - +10.8 (sign-off pre-check)
+     - 0
+     - +9.6 at SS, +3.7 at FF (sign-off pre-check)
+     - 0
+     - 27 (router)
+     -
+     - r18_closure

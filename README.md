@@ -52,7 +52,9 @@ missed setup by 5.3 ps on `out_tready`, the port window by 1.6 ps and the slew l
 scan-enable pins, and r18t (flow of 530ba21, the output register at the north end and the scan controls
 repaired after the tree) passed slack (+10.9 ps setup, +4.8 ps hold), clocks and electrical, with three
 shorts left by its ECO router and its late spine tap at 685 ps, over the 595 ps insertion-delay target. Neither
-trial is a run of record. `make sim` passes all twelve runs on the RTL of this commit (61.6 s in this session).
+trial is a run of record. The top on r18a's abstract (r18b) met setup (+10.8 ps), hold (+3.7 ps at FF), slew and
+the clock checks at the same pre-check, with 27 violations left by its ECO router; it is not a run of record
+either. `make sim` passes all twelve runs on the RTL of this commit (61.6 s in this session).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
