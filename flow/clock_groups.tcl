@@ -99,11 +99,40 @@ proc report_tree {label} {
 }
 
 # Each spine tap feeds groups of registers, each entered at one pin: a clock gate's clock pin, or the
-# input of the register tree that the tree builder splits off the tap. Registers within a group arrive
-# within a few ps, but a gated group comes later than the tap's ungated registers by its gate and its own
-# tree. Delay buffers ahead of the earlier groups' entry pins bring every group of a tap to its latest.
+# input of a subtree of ungated registers, the highest buffer below the tap with no clock gate under it.
+# Registers within a group arrive within a few ps, but a gated group comes later than the tap's ungated
+# registers by its gate and its own tree. Delay buffers ahead of the earlier groups' entry pins bring every
+# group of a tap to its latest. An ungated group entered above a clock gate would carry the gate's group
+# with its chain: in run r18b one buffer for far sinks came to drive both the late tap's register tree and
+# its clock gates' tree, the ungated registers' eight-buffer chain went ahead of it and delayed the whole
+# tap, and the late tap ended at a mean of 637.9 ps against 503.9 (up to 684.8 ps, over the 595 ps
+# insertion target), with the gated groups' own chains on top.
 set delay_buffer BUFx2_ASAP7_75t_L
 set entry_cache {}
+set gate_cache {}
+
+# 1 when a clock gate lies anywhere below a clock net, through buffers
+proc gate_below {net} {
+  global gate_cache
+  set name [$net getName]
+  if {[dict exists $gate_cache $name]} { return [dict get $gate_cache $name] }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set found 1
+    } elseif {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { set found [gate_below [$output getNet]] }
+    }
+    if {$found} break
+  }
+  dict set gate_cache $name $found
+  return $found
+}
+
 proc clock_entry {net} {
   global entry_cache
   set name [$net getName]
@@ -114,10 +143,11 @@ proc clock_entry {net} {
     set entry [list [tap_of_net [$input getNet]] $input]
   } else {
     set input [$inst findITerm A]
-    if {[regexp {^clock_spine_\w+$} [[[[$input getNet] getFirstOutput] getInst] getName]]} {
-      set entry [list [tap_of_net [$input getNet]] $input]
+    set above [$input getNet]
+    if {[regexp {^clock_spine_\w+$} [[[$above getFirstOutput] getInst] getName]] || [gate_below $above]} {
+      set entry [list [tap_of_net $above] $input]
     } else {
-      set entry [clock_entry [$input getNet]]
+      set entry [clock_entry $above]
     }
   }
   dict set entry_cache $name $entry
@@ -126,8 +156,9 @@ proc clock_entry {net} {
 
 # {group {tap entry mean}} at one corner, a group named by its clock gate or by its tap
 proc group_arrivals {corner} {
-  global entry_cache
+  global entry_cache gate_cache
   set entry_cache {}
+  set gate_cache {}
   set times {}
   set entries {}
   dict for {clock pins} [::clock_arrival::latencies] {
@@ -137,7 +168,7 @@ proc group_arrivals {corner} {
       if {[[[$iterm getInst] getMaster] isBlock]} continue
       lassign [clock_entry [$iterm getNet]] tap entry
       set gate [$entry getInst]
-      set key [expr {[string match ICG* [[$gate getMaster] getName]] ? [$gate getName] : "registers_$tap"}]
+      set key [expr {[string match ICG* [[$gate getMaster] getName]] ? [$gate getName] : "registers_[$gate getName]"}]
       dict set entries $key [list $tap $entry]
       dict lappend times $key [expr {[dict get $corners $corner] * 1e12}]
     }
@@ -149,6 +180,27 @@ proc group_arrivals {corner} {
     dict set groups $key [list {*}[dict get $entries $key] [expr {$sum / [llength $values]}]]
   }
   return $groups
+}
+
+# Groups of each tap at one corner: their count, the earliest and latest group's mean arrival, and the
+# registers' entry pins, so that the tree report shows what the group balancing starts from and reaches.
+proc report_groups {label corner} {
+  set taps {}
+  dict for {key group} [group_arrivals $corner] {
+    lassign $group tap pin mean
+    dict lappend taps $tap [list $mean $key]
+  }
+  set lines {}
+  dict for {tap groups} $taps {
+    set groups [lsort -real -index 0 $groups]
+    lassign [lindex $groups 0] low low_key
+    lassign [lindex $groups end] high high_key
+    set ungated [llength [lsearch -all -glob [lmap entry $groups {lindex $entry 1}] registers_*]]
+    lappend lines [format "%s %s spine %-5s %3d groups (%d ungated), earliest %.1f ps (%s), latest %.1f ps (%s)" \
+      $label $corner $tap [llength $groups] $ungated $low $low_key $high $high_key]
+  }
+  puts [join $lines "\n"]
+  return [join $lines "\n"]
 }
 
 proc insert_delay {pin name} {

@@ -102,8 +102,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set tree_report [report_tree built]
+append tree_report "\n" [report_groups built slow]
 
 balance_groups slow clock_delay_group down -placement
+append tree_report "\n" [report_groups grouped slow]
 
 # The spine taps' delay chains go onto the trunk's net, so the H-tree's nets are open for them.
 hold_htree_nets 0
