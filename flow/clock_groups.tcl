@@ -390,6 +390,91 @@ proc balance_port_registers {registers prefix {late_registers {}} {late_ps 0.0}}
   }
 }
 
+# Late port registers onto a nearer leaf. No delay makes a clock earlier, so a port register later than
+# late_ps after the mean moves, with nothing else, onto the clock leaf of its own group (the same gate, or the
+# same ungated subtree) whose buffer lies within max_um of it and whose registers arrive nearest the mean,
+# within target_ps of it, if that leaf has fewer than max_sinks sinks, counting those moved onto it here. The
+# latest registers choose first. A register with no such leaf stays, and is listed. A far-sink buffer left
+# with no load goes. With late_ps and target_ps equal (30 ps), 32 registers at 30 to 35 ps after the mean
+# filled the nearby leaves for a gain of 1 to 5 ps each, and the one at 63.7 ps found none (trial of this
+# stage, stopped). In run r19a
+# u_out_fifo/out_tdata[93]_reg stood 45 um from its leaf's buffer, got a far-sink buffer of its own, and came
+# 64.5 ps after the port registers' mean at sign-off, against a window of 45.2 ps, with another leaf's
+# buffer 1.1 um from it.
+proc rehang_late_port_registers {registers late_ps target_ps max_um max_sinks} {
+  global block dbu entry_cache gate_cache
+  set entry_cache {}
+  set gate_cache {}
+  set mean [mean_clock_arrival clk slow]
+  set leaves {}
+  set sink_count {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+        lappend leaves [list $net [$driver getInst] "[[$iterm getInst] getName]/CLK" [$net getName]]
+        dict set sink_count [$net getName] $sinks
+        break
+      }
+    }
+  }
+  set late {}
+  foreach register $registers {
+    set time [arrival_ps $register slow]
+    if {$time > $mean + $late_ps} { lappend late [list $register $time] }
+  }
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    lassign $entry register time
+    set pin [sta::sta_to_db_pin $register]
+    set own [$pin getNet]
+    set entry [lindex [clock_entry $own] 1]
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    set best_time [expr {$mean + $target_ps}]
+    foreach leaf $leaves {
+      lassign $leaf net buffer sink name
+      if {$net eq $own || [dict get $sink_count $name] >= $max_sinks} continue
+      lassign [$buffer getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $max_um * $dbu} continue
+      if {[lindex [clock_entry $net] 1] ne $entry} continue
+      set leaf_time [arrival_ps $sink slow]
+      if {abs($leaf_time - $mean) < abs($best_time - $mean)} {
+        set best $net
+        set best_time $leaf_time
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: port register %s at %.1f ps, %.1f ps after the mean, has no nearer leaf" [get_full_name $register] $time [expr {$time - $mean}]]
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    dict incr sink_count [$best getName]
+    incr moved
+    puts [format "clock: port register %s from %s (%.1f ps) to %s (its registers at %.1f ps), mean %.1f ps" \
+      [get_full_name $register] [$own getName] $time [$best getName] $best_time $mean]
+    if {[llength [$own getITerms]] == 1} {
+      set buffer [[$own getFirstOutput] getInst]
+      set name [$buffer getName]
+      if {[string match clock_far_* $name]} {
+        # a leaf no more
+        dict set sink_count [$own getName] $max_sinks
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own
+        puts "clock: $name removed, its only load moved"
+      }
+    }
+  }
+  puts "clock: $moved late port registers moved to a nearer leaf"
+  return $moved
+}
+
 # Clock sinks far from their leaf buffer
 # A leaf of a sparse tap can spread its registers far from its buffer, whose long wire then gives slow clock
 # edges. Sinks more than max_um from the driver of a clock net move behind a buffer of their own at their

@@ -168,6 +168,13 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set port_pins [port_registers]
 append tree_report "\n" [report_port_registers $port_pins built]
+# Sign-off's window about the mean is 45.2 ps; a port register over 40 ps late moves to a nearer leaf whose
+# registers come within 30 ps of the mean.
+if {[rehang_late_port_registers $port_pins 40.0 30.0 25 16]} {
+  detailed_placement
+  estimate_parasitics -placement
+  append tree_report "\n" [report_port_registers $port_pins rehung]
+}
 # The output FIFO stands at the spine's north end, by the out_ pins, so out_tready reaches its load enables
 # without crossing the die, and its capture registers sit at the mean like every port register. In trial
 # r17t the FIFO stood at the south end: the ready path crossed 290 um through four buffers (154 ps), and
