@@ -568,8 +568,9 @@ Flat timing
 
 Sign-off times each level alone, the top with the partition's abstract. ``make flat-timing`` times the whole
 block in OpenSTA with both levels' final netlists and extracted SPEF, the four partition copies in both
-orientations, in both modes at SS and FF. Its port budgets count from the mean register arrival of both levels.
-On the views of run r14:
+orientations, in both modes at SS and FF. On the views of the runs of record (partition r18a, top r19b), its
+port budgets count from the top's hand-off SDC, whose reference register is ``u_ctrl/u_downdate/s1_a0[1]_reg``
+(541.9 ps late and 470.1 ps early at SS, the register nearest the mean arrival of 506.0 ps):
 
 .. list-table::
    :header-rows: 1
@@ -580,41 +581,42 @@ On the views of run r14:
      - Limit
      - Result
    * - Setup, ``func``, SS
-     - -32.9 ps (TNS -486.6 ps)
+     - +16.6 ps
      - 0
-     - miss
+     - met
    * - Setup, ``shift``, SS
-     - +378.8 ps
+     - +453.6 ps
      - 0
      - met
    * - Setup, ``func`` / ``shift``, FF
-     - +81.2 / +495.2 ps
+     - +142.2 / +582.4 ps
      - 0
      - met
    * - Hold, SS, both modes
-     - +0.1 ps
-     - 0
+     - +13.2 ps
+     - +2 ps (the flow's aim)
      - met
    * - Hold, FF, both modes
-     - +0.8 ps
-     - 0
+     - +3.7 ps
+     - +2 ps (the flow's aim)
      - met
    * - Tap spread, SS
-     - 2.0 ps
+     - 4.3 ps
      - 20 ps
      - met
    * - Flop skew, SS
-     - 96.1 ps
+     - 148.4 ps
      - 100 ps
-     - met
+     - miss
    * - Insertion delay, SS
-     - 540.1 ps
+     - 611.4 ps
      - 595 ps
-     - met
+     - miss
 
-The setup misses are the top's own: ``ld_valid`` into the load router (-32.9 ps), the lanes' ``rx*_tvalid``
-into their entry clock gates (-22.9 ps) and the downdate's ``step`` registers into ``s1_a0`` (-18.5 ps). The
-constraints set no clock-path slew limit, so flat timing judges none.
+The latest register (``u_out_fifo/flag[25]_reg``, 611.4 ps) stands 43 um from its clock leaf's buffer behind a
+buffer of its own, under the spine core tap's group chain; the earliest (462.9 ps) is on the spine's early tap,
+30 ps ahead of the partitions by design; the partition's own registers spread over 80.5 ps (record
+``runs/r19_closure.rst``). The constraints set no clock-path slew limit, so flat timing judges none.
 
 Open items
 ----------

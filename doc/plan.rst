@@ -1214,18 +1214,21 @@ Flow and tools
 - The spine's core tap spreads its registers over about 80 ps once routed (441 to 483 ps on the tree stage's
   estimate). Registers on its early end lose against the port budgets' reference and against launches on its late
   end, which are the top's setup misses of run r14b.
-- The tree stage balances every clock group of a spine tap up to the tap's latest group. With the output register
-  held at the north end (commit 530ba21), trial r18t's group balancing took the late tap from a mean of 466.6 to
-  637.8 ps at SS and its latest registers (``g_edge[3].u_edge``'s load data registers) from at most 544.4 to
-  685.2 ps, over the 595 ps of insertion delay that flat timing allows (r17t: 508.2 ps mean, 560.3 ps at most);
-  the tree stage's hold repair then stopped on the setup margin at -178.2 ps, and the route stage's repair met
-  hold. Of the balancing's 234 delay buffers, six stand in one chain ahead of a tap's register tree
-  (``clkbuf_regs_1_``), below which the tap's clock gates hang; that a chain there also delays the gated groups,
-  and so lifts the tap's latest, fits the figures but is not shown. The top's routing ECO also left three shorts and a spacing by ``g_edge[2]`` in r18t, after
-  its router stopped on pins without access three times. Neither has been fixed yet.
+- The tree stage balances every clock group of a spine tap up to the tap's latest group. Until commit 1ee2725 an
+  ungated group was entered at the first buffer below the tap; in r18b a far-sink buffer came to drive both the
+  late tap's register tree and its gates' tree, the ungated registers' chain delayed the whole tap, and the
+  late tap reached 684.8 ps at SS, with 513 hold buffers heaped by ``g_edge[2]`` where the routers left 74 and
+  27 violations (run r19, probe r19p). An ungated group is now entered at the highest buffer with no gate below
+  it (r19b: late tap up to 573.1 ps, no router violation). The core tap still stands at a mean of 507 ps
+  against its 474 ps target, lifted to its latest gated group.
+- Flop skew and insertion delay across both levels are missed in flat timing (148.4 ps against 100, 611.4 ps
+  against 595, run r19b with r18a): the latest registers stand 40 um and more from their leaf's buffer behind
+  a far-sink buffer of their own, under the core tap's group chain; the early tap sits 30 ps ahead by design;
+  the partition's own registers spread over 80.5 ps. Port registers over 40 ps late are moved to a nearer leaf
+  of their own group (commit aa8b044); other far sinks still get a buffer.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode. Sign-off
   times them, the flow does not.
-- ``make ci`` took 4,365 s (about 73 minutes) in the last landing's CI run (7,095 s the landing before),
+- ``make ci`` took 4,727 s (about 79 minutes) in the last landing's CI run (4,365 s the landing before),
   against the aim of 20 minutes and inside the cut at 180.
 - ``flow/port_registers.tcl`` repeats one search for input and output registers, and ``checks/rtl_cosim.py`` two
   short stimulus loops (the ``duplicates`` tool lists both).

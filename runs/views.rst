@@ -1,17 +1,17 @@
-Hand-off views of run r14
+Hand-off views of run r19
 =========================
 
 ``make views`` writes the views that go to chip integration from the final databases of both levels: GDS,
 LEF, Liberty at SS, TT and FF, the final netlists, SPEF at each extraction corner and a plain SDC for each mode
-and corner. This record lists the files that it built from run r14's databases (partition r14a, top r14b) and
-the comparison of the plain SDC with the project's constraints. The release run will build them again from its
-own databases, so the digests below identify r14's views only.
+and corner. This record lists the files that it built from the databases of the runs of record (partition
+r18a, top r19b) and the comparison of the plain SDC with the project's constraints. The views were first
+built from run r14 (digests in this record's history); the release run will build them again from its own
+databases.
 
-The run read the databases and sign-off runs of r14 in place, with two sessions at a time and one thread a
-session::
-
-    make -j2 views VIEWS_PART_ODB=.../ulc_part/6_final.odb VIEWS_TOP_ODB=.../ulc_top/6_final.odb \
-      VIEWS_PART_RUN=.../signoff/ulc_part VIEWS_TOP_RUN=.../signoff/ulc_top
+The run read the databases and sign-off runs in place (``build/ulc_part/6_final.odb`` with r18a's run,
+``build/ulc_top/6_final.odb`` with r19b's), one thread a session: the partition's views first, while the top
+was being built (``make -j3`` with make's ``-o`` on the partition's route database, whose stage digest
+differs from r18a's by a change in the stage's reporting alone), then ``make -j3 views``.
 
 Without these settings the inputs are ``build/ulc_part/6_final.odb``, ``build/ulc_top/6_final.odb`` and the
 sign-off runs in ``build/signoff/ulc_part`` and ``build/signoff/ulc_top``, and the views land in ``build/views/``
@@ -50,9 +50,9 @@ How each view is made
      - ``ulc_part_func_SS.sdc`` and so on, two modes at three corners
      - ``flow/handoff_sdc.tcl`` (see below)
 
-The partition's Liberty and LEF came out byte for byte the same as the abstract in
-``build/ulc_part_abstract/`` that the top of r14b was built on, although they were timed on sign-off's
-parasitics rather than the final stage's own extraction.
+In r14 the partition's Liberty and LEF came out byte for byte the same as the abstract that the top was built
+on, although they were timed on sign-off's parasitics rather than the final stage's own extraction; r19's were
+not compared with r18a's abstract.
 
 Parasitics
 ----------
@@ -117,92 +117,91 @@ The plain SDC does not depend on it.
 All eight sessions passed. Each block gives the session's six worst paths (check, group, endpoint, slack with
 the original constraints, slack with the plain SDC, difference) and the ports' summary::
 
-    check group   endpoint                                       original    handoff    diff
+    check group   endpoint                                                         original      handoff difference
   ulc_part func SS
-    setup all     u_combiner/ps_out_data[150]_reg/D               10.0915    10.0915  0.0000 ok
-    setup inputs  u_update_gate/u_icg/ENA                         25.3736    25.3736  0.0000 ok
-    setup outputs ps_out_data[184]                               104.5782   104.5782  0.0000 ok
-    hold  all     g_wram[2].u_wram/rdata[0]_reg/D                 -2.3062    -2.3062  0.0000 ok
-    hold  inputs  partial_in[133]_reg/D                            5.9734     5.9734  0.0000 ok
-    hold  outputs rb_rdata[9]                                     96.5019    96.5019  0.0000 ok
-    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at rb_rdata[93] (setup)
+    setup all     u_arbiter/sram_wdata[99]_reg/D                                    23.3744      23.3744   0.0000 ok
+    setup inputs  u_update_gate/u_icg/ENA                                           28.8127      28.8127   0.0000 ok
+    setup outputs rb_rdata[122]                                                     44.9740      44.9739   0.0001 ok
+    hold  all     partial_in[183]_reg/D                                             23.3140      23.3141   0.0001 ok
+    hold  inputs  partial_in[183]_reg/D                                             23.3140      23.3141   0.0001 ok
+    hold  outputs ps_out_data[60]                                                   73.0677      73.0677   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at ps_out_data[160] (setup)
   ulc_part func FF
-    setup all     partial_in[38]_reg/D                           172.4296   172.4296  0.0000 ok
-    setup inputs  partial_in[38]_reg/D                           172.4296   172.4296  0.0000 ok
-    setup outputs ld_drained                                     222.1337   222.1336  0.0001 ok
-    hold  all     partial_in[26]_reg/D                            -0.9195    -0.9195  0.0000 ok
-    hold  inputs  partial_in[26]_reg/D                            -0.9195    -0.9195  0.0000 ok
-    hold  outputs rb_rdata[105]                                   45.0965    45.0965  0.0000 ok
-    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at rb_rdata[89] (setup)
+    setup all     u_update_gate/u_icg/ENA                                          173.3595     173.3595   0.0000 ok
+    setup inputs  u_update_gate/u_icg/ENA                                          173.3595     173.3595   0.0000 ok
+    setup outputs rb_rdata[127]                                                    185.1724     185.1724   0.0000 ok
+    hold  all     u_combiner/g_cmac[1].u_cmac/term_real[0]_reg/D                    11.0608      11.0608   0.0000 ok
+    hold  inputs  partial_in[183]_reg/D                                             14.4756      14.4756   0.0000 ok
+    hold  outputs ps_out_data[60]                                                   30.5709      30.5709   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at ps_in_data[149] (setup)
   ulc_part shift SS
-    setup all     partial_in[38]_reg/D                          3607.6208  3607.6208  0.0000 ok
-    setup inputs  partial_in[38]_reg/D                          3607.6208  3607.6208  0.0000 ok
-    setup outputs ps_out_data[184]                              3652.4788  3652.4783  0.0005 ok
-    hold  all     g_wram[2].u_wram/rdata[0]_reg/D                 -2.3062    -2.3062  0.0000 ok
-    hold  inputs  partial_in[133]_reg/D                            5.9734     5.9734  0.0000 ok
-    hold  outputs rb_rdata[9]                                     96.5019    96.5019  0.0000 ok
-    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ps_out_data[130] (setup)
+    setup all     partial_in[76]_reg/D                                            3664.6309    3664.6309   0.0000 ok
+    setup inputs  partial_in[76]_reg/D                                            3664.6309    3664.6309   0.0000 ok
+    setup outputs rb_rdata[122]                                                   3683.2947    3683.2942   0.0005 ok
+    hold  all     partial_in[183]_reg/D                                             23.3140      23.3141   0.0001 ok
+    hold  inputs  partial_in[183]_reg/D                                             23.3140      23.3141   0.0001 ok
+    hold  outputs ps_out_data[60]                                                   73.0677      73.0677   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ps_out_data[145] (setup)
   ulc_part shift FF
-    setup all     partial_in[38]_reg/D                          3720.3293  3720.3293  0.0000 ok
-    setup inputs  partial_in[38]_reg/D                          3720.3293  3720.3293  0.0000 ok
-    setup outputs ps_out_data[184]                              3815.0664  3815.0669  0.0005 ok
-    hold  all     partial_in[26]_reg/D                            -0.9195    -0.9195  0.0000 ok
-    hold  inputs  partial_in[26]_reg/D                            -0.9195    -0.9195  0.0000 ok
-    hold  outputs rb_rdata[105]                                   45.0965    45.0965  0.0000 ok
-    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ps_out_data[185] (setup)
+    setup all     partial_in[44]_reg/D                                            3773.7742    3773.7742   0.0000 ok
+    setup inputs  partial_in[44]_reg/D                                            3773.7742    3773.7742   0.0000 ok
+    setup outputs rb_rdata[127]                                                   3823.4922    3823.4927   0.0005 ok
+    hold  all     u_combiner/g_cmac[1].u_cmac/term_real[0]_reg/D                    11.0608      11.0608   0.0000 ok
+    hold  inputs  partial_in[183]_reg/D                                             14.4756      14.4756   0.0000 ok
+    hold  outputs ps_out_data[60]                                                   30.5709      30.5709   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ps_out_data[168] (setup)
   ulc_top func SS
-    setup all     u_ctrl/u_load_router/slot_open[0]_reg/D        -19.1226   -19.1226  0.0000 ok
-    setup inputs  u_ctrl/u_load_router/slot_open[0]_reg/D        -19.1226   -19.1226  0.0000 ok
-    setup outputs out_tdata[86]                                   19.4503    19.4503  0.0000 ok
-    hold  all     g_lane[1].u_lane/entry[24]_reg/SI               16.4248    16.4248  0.0000 ok
-    hold  inputs  g_lane[3].u_lane/entry[53]_reg/D                16.7096    16.7096  0.0000 ok
-    hold  outputs scan_out[17]                                   102.5772   102.5773  0.0001 ok
-    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at ld_data[37] (setup)
+    setup all     u_ctrl/u_downdate/s1_a0[11]_reg/D                                 16.6144      16.6144   0.0000 ok
+    setup inputs  u_ctrl/u_load_router/capture_data[122]_reg/D                      29.9683      29.9683   0.0000 ok
+    setup outputs ld_ready                                                          95.4482      95.4482   0.0000 ok
+    hold  all     g_lane[2].u_lane/entry[10]_reg/D                                  13.2389      13.2389   0.0000 ok
+    hold  inputs  g_lane[2].u_lane/entry[10]_reg/D                                  13.2389      13.2389   0.0000 ok
+    hold  outputs scan_out[19]                                                     103.8506     103.8506   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0005 ps at ring_out_valid (setup)
   ulc_top func FF
-    setup all     u_ctrl/u_load_router/slot_open[0]_reg/D         96.9585    96.9584  0.0001 ok
-    setup inputs  u_ctrl/u_load_router/slot_open[0]_reg/D         96.9585    96.9584  0.0001 ok
-    setup outputs out_tdata[86]                                  172.0228   172.0229  0.0001 ok
-    hold  all     u_final_add/capture_se[62]_reg/SI                2.8824     2.8824  0.0000 ok
-    hold  inputs  g_lane[1].u_lane/entry[88]_reg/D                 7.7697     7.7697  0.0000 ok
-    hold  outputs scan_out[17]                                    51.2499    51.2499  0.0000 ok
-    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at ld_addr[0] (setup)
-  ulc_top shift FF
-    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D           495.1703   495.1703  0.0000 ok
-    setup inputs  u_ctrl/u_ring_reset_sync/meta_reg/RESETN       726.2645   726.2645  0.0000 ok
-    setup outputs scan_out[5]                                   4529.2119  4529.2114  0.0005 ok
-    hold  all     u_final_add/capture_se[62]_reg/SI                2.8824     2.8824  0.0000 ok
-    hold  inputs  g_lane[1].u_lane/entry[88]_reg/D                 7.7697     7.7697  0.0000 ok
-    hold  outputs scan_out[17]                                    51.2499    51.2499  0.0000 ok
-    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ld_ready (setup)
+    setup all     u_ctrl/u_load_router/capture_data[122]_reg/D                     142.1540     142.1540   0.0000 ok
+    setup inputs  u_ctrl/u_load_router/capture_data[122]_reg/D                     142.1540     142.1540   0.0000 ok
+    setup outputs ld_ready                                                         234.0468     234.0468   0.0000 ok
+    hold  all     u_ctrl/u_ring_node/ring_out_valid_reg/SI                           3.6714       3.6714   0.0000 ok
+    hold  inputs  u_ctrl/u_ring_node/ring_out_valid_reg/SI                           3.6714       3.6714   0.0000 ok
+    hold  outputs scan_out[19]                                                      49.2668      49.2668   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0005 ps at ring_in_data[0] (setup)
   ulc_top shift SS
-    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D           378.8211   378.8211  0.0000 ok
-    setup inputs  u_ctrl/u_ring_reset_sync/meta_reg/RESETN       639.9031   639.9031  0.0000 ok
-    setup outputs scan_out[4]                                   4284.7954  4284.7949  0.0005 ok
-    hold  all     g_lane[1].u_lane/entry[24]_reg/SI               16.4248    16.4248  0.0000 ok
-    hold  inputs  g_lane[3].u_lane/entry[53]_reg/D                16.7096    16.7096  0.0000 ok
-    hold  outputs scan_out[17]                                   102.5772   102.5773  0.0001 ok
-    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at out_tdata[47] (setup)
+    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D                             453.6216     453.6216   0.0000 ok
+    setup inputs  u_ctrl/u_ring_reset_sync/rst_n_sync_reg/RESETN                   702.6238     702.6238   0.0000 ok
+    setup outputs scan_out[7]                                                     4294.1250    4294.1255   0.0005 ok
+    hold  all     g_lane[2].u_lane/entry[10]_reg/D                                  13.2389      13.2389   0.0000 ok
+    hold  inputs  g_lane[2].u_lane/entry[10]_reg/D                                  13.2389      13.2389   0.0000 ok
+    hold  outputs scan_out[19]                                                     103.8506     103.8506   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at out_tdata[106] (setup)
+  ulc_top shift FF
+    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D                             582.3719     582.3719   0.0000 ok
+    setup inputs  u_ctrl/u_ring_reset_sync/meta_reg/RESETN                         772.7752     772.7752   0.0000 ok
+    setup outputs scan_out[7]                                                     4519.7109    4519.7109   0.0000 ok
+    hold  all     u_ctrl/u_ring_node/ring_out_valid_reg/SI                           3.6714       3.6714   0.0000 ok
+    hold  inputs  u_ctrl/u_ring_node/ring_out_valid_reg/SI                           3.6714       3.6714   0.0000 ok
+    hold  outputs scan_out[19]                                                      49.2668      49.2668   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0005 ps at ring_in_data[0] (setup)
 
-The partition's setup (+10.1 ps) and hold (-2.3 ps at SS, -0.9 ps at FF) and the top's setup (-19.1 ps at SS)
-are r14's sign-off figures. The largest difference anywhere is 0.001 ps, from the four decimals that the SDC is
-written with. With the gated registers timed in shift too, the partition's worst hold path in shift is the
-functional one (SRAM 2's read data, -2.3 ps at SS).
+The slacks are r18a's and r19b's sign-off figures (partition setup +23.4 ps and hold +23.3/+11.1 ps at SS/FF,
+top setup +16.6 ps and hold +3.7 ps at FF). The largest difference anywhere is 0.001 ps, from the four decimals
+that the SDC is written with.
 
 ``make views-sdc-selftest`` moves one budget of the partition's functional SDC at SS by 1 ps, twice, and
 expects the comparison to fail: the input on the worst input path, and an output away from every worst path,
 which only the port slacks show::
 
     selftest worst_input: the -max delay of dd_valid moved by 1 ps
-    setup inputs  u_update_gate/u_icg/ENA  25.3736  24.3736  1.0000 MISMATCH
-    port dd_valid: setup slack 25.373648 in the original, 24.373615 here
+    setup inputs  u_update_gate/u_icg/ENA  28.8127  27.8128  0.9999 MISMATCH
+    port dd_valid: setup slack 28.812786 in the original, 27.812752 here
     views: 1 of 6 worst paths and 1 port slacks differ by more than 0.5 ps
     selftest other_output: the -max delay of ld_credit moved by 1 ps
-    port ld_credit: setup slack 128.313965 in the original, 127.313881 here
+    port ld_credit: setup slack 101.014420 in the original, 100.014275 here
     views: 0 of 6 worst paths and 1 port slacks differ by more than 0.5 ps
     views selftest: PASS
 
-The worst paths alone do not show the second change, since ``ld_credit``'s setup slack (128.3 ps) stays above
-the worst output's (104.6 ps), and the comparison's first version looked at nothing else. In the shift mode the
+The worst paths alone do not show the second change, since ``ld_credit``'s setup slack (101.0 ps) stays above
+the worst output's (44.97 ps), and the comparison's first version looked at nothing else. In the shift mode the
 port comparison first failed on the partition's ``scan_en`` and ``scan_mode``, which OpenSTA alone gives a slack
 of 0 and OpenROAD none (``port scan_en: setup slack INF in the original, 0.000000 here``). Both are held by case
 analysis and have no budget, so the comparison now counts ports held by case analysis as constants.
@@ -214,40 +213,40 @@ The run's ``MANIFEST`` gives each file with its size in bytes and its sha256 dig
 view came from the database of its own level, the merged top from both, and the SPEF from its level's sign-off
 run::
 
-    ulc_part/6_final.odb (r14a)     119671876  45a921f82a53b7bee8ac3de1870d0de029b962ff9ce90689481682a99ba2b7e0
-    ulc_top/6_final.odb (r14b)      136116791  81b9217e9a68644d7002f48903aaf2df3dbfa9d30990e98ac24ba8ac0b33804f
+    ulc_part/6_final.odb (r18a)       127451189  650c0de322849d7b37ea92392c87a4ca34b8246d8f9a3dc88251b8d0d24ffbf8
+    ulc_top/6_final.odb (r19b)        138022034  c3c037f07bcc860c64852477b68a7b39b51ce390ed735bcf22886178795b4420
 
-    ulc_part/ulc_part.gds             98192676  49425dcb3b99fe3a31b6b7a1d044061d231ae7dc684ad26809e7cdae2534cc58
-    ulc_top/ulc_top.gds               96884176  46ad1099862258ad6c07a7110943677d12749a6a6067ba50f1be9562242cdc22
-    ulc_top/ulc_top_merged.gds       195327718  9f0647ff2851138300824854b7eedd0f7987c96bafb332c1c515d868fba6622d
-    ulc_part/ulc_part.lef               155522  f68d33de083fb06b7fd3b0c044f8fe437018af2d4ca58693e64c0f211591da05
-    ulc_top/ulc_top.lef                  83188  8ebf14ab8b6615d0bd74f94a85c2152cd8fbfea44a52380ee92b3274ffbe3a3c
-    ulc_part/ulc_part_SS.lib            728525  19b9e1cbb48a8855cda090c60fb3f37d79a9edd7d554330bc1990585892232d7
-    ulc_part/ulc_part_TT.lib            727268  2e488d95c5d9cdc002903ad32c170578c28574ecf62524d40173b72616311962
-    ulc_part/ulc_part_FF.lib            726485  12824eed307b89bc351897e0e6362a415d76a7fe89f4b65b31c2d0fff547bad4
-    ulc_top/ulc_top_SS.lib              347854  efe29217e1f8d1f9313066e1f7d1c8ffd1c1ecfba0f5059c22d38db8a62d82c7
-    ulc_top/ulc_top_TT.lib              347199  08c0500ebc069c7226065e0b8d81513f36d1703c2a2046a63cf67e643943a270
-    ulc_top/ulc_top_FF.lib              346608  bdbd0521292c24442a49261a16211b3baba84d7a4cb5eecadc90b74517b35f91
-    ulc_part/ulc_part.v               13939290  ef1c99fb93d35a0aefa32f10fd4f3872618cccb3a7a589e9d88808e0448942d5
-    ulc_top/ulc_top.v                 11997240  482a641c527b476e12366e0a31652b25dc0dd03eadcfb6a3fa7fd5993d7f794f
-    ulc_part/ulc_part_SS.spef        111649557  123c83d3f4f3e4d60f5e16e5bf664163816d2482e2e48bcc027c63fd294abee5
-    ulc_part/ulc_part_TT.spef        111649557  123c83d3f4f3e4d60f5e16e5bf664163816d2482e2e48bcc027c63fd294abee5
-    ulc_part/ulc_part_FF.spef        111649557  123c83d3f4f3e4d60f5e16e5bf664163816d2482e2e48bcc027c63fd294abee5
-    ulc_top/ulc_top_SS.spef          112751324  0a688f047d991723f91724494dc6f1fded30efb341c82e242e588c7e586ceac9
-    ulc_top/ulc_top_TT.spef          112751324  0a688f047d991723f91724494dc6f1fded30efb341c82e242e588c7e586ceac9
-    ulc_top/ulc_top_FF.spef          112751324  0a688f047d991723f91724494dc6f1fded30efb341c82e242e588c7e586ceac9
-    ulc_part/ulc_part_func_SS.sdc       295708  49eb674c50452afde04656b062508a5afe358a5b7ce3fa1fc4f89e8933efad6f
-    ulc_part/ulc_part_func_TT.sdc       295687  c34b559aa549f195ee82e1e080ca7b5e91d2512a1797f38beb3613d386a2f290
-    ulc_part/ulc_part_func_FF.sdc       295681  82dfae14587962ea810c71bf8d9dbcc0188382b5a92bd5f16d25f323e0fd7c59
-    ulc_part/ulc_part_shift_SS.sdc      296334  b7b7546ba367fadeaaee062c5e4281332d39cea242c4b77a93b9bd9ed1b9f062
-    ulc_part/ulc_part_shift_TT.sdc      296313  b8fd4dc5a88b4dc7692cebddd5b972de441f95d11633d97499759bff163d5188
-    ulc_part/ulc_part_shift_FF.sdc      296307  34f531e01c6730fb5b61aea677aaa2c360d5e0b33647ae97e6ac3a7a9a39e73c
-    ulc_top/ulc_top_func_SS.sdc         139363  408569fd553eab65da0349bbc4f59f72a75f8d88924d1baa985936998fadd2aa
-    ulc_top/ulc_top_func_TT.sdc         139189  365290c64dd8e4729cfcafbeee19f5e18f0ca2f3cab908a85e54a6a4218d9f8a
-    ulc_top/ulc_top_func_FF.sdc         139349  80044a62b9c90b6c46dbf0e41dee8cefbc3f95dde36ee486294ee1c357b68474
-    ulc_top/ulc_top_shift_SS.sdc        138147  5b8abc644b707742d2bc24fd11f556915aad9a7e1ed230ec18e7be0d70a25e6b
-    ulc_top/ulc_top_shift_TT.sdc        138137  4333cd43ccefdca6b66f052be14003867d0e8b84d1958e523e34cff559ac5aee
-    ulc_top/ulc_top_shift_FF.sdc        138133  b1413676db975c040f6c4f5f3c51ee49efcdf38f7b62a05821eebf001add1136
+    ulc_part/ulc_part.gds             104803372  cddf1ac08bef811ffba93e894b880b5f9b42c61f3a66a1beb11bb71e9c8fcbfe
+    ulc_top/ulc_top.gds                98552476  f1525474b95203f1f9b3802957559b5ff7a3aaaf6af65f70fd9bb3d9e7418303
+    ulc_top/ulc_top_merged.gds        203600308  c617e680e4bb241eeec4e8b97f64cf487f3cd0ca76ccc26fcb9be80a7604a928
+    ulc_part/ulc_part.lef                155511  b2f1368718572501389762aed404c2b263c876935b964bd95a2dfdd117545230
+    ulc_top/ulc_top.lef                   83188  8ebf14ab8b6615d0bd74f94a85c2152cd8fbfea44a52380ee92b3274ffbe3a3c
+    ulc_part/ulc_part_SS.lib             728653  caf53f060d728b8976867df229e0536d2842c8ec2f642ebd71521c2d05956e6b
+    ulc_part/ulc_part_TT.lib             727438  57876217252e8e9219125754b3e844b77cf99beeac980d78acfeb8014dc684f1
+    ulc_part/ulc_part_FF.lib             726681  2bbeacfd91d0ca73965e42228c5a95a0b8284bfa3796858ae0390f43c538f7d0
+    ulc_top/ulc_top_SS.lib               347749  888686c3459d03ab6041a07ffbc434073deb22f1a8ec7e53222eee6a831b0ebe
+    ulc_top/ulc_top_TT.lib               347295  2301c8db3ed99ebe3b6661917d08c108e68ca41fdd781b4845849961d22eddac
+    ulc_top/ulc_top_FF.lib               347027  5dcea7356aece349a9dc2e9c42b62706fa0cadf8e8d752c5bd9610782290eb81
+    ulc_part/ulc_part.v                14566619  dba5154a1242e0e70c405fb259c2a467094d62d63e3c815cfc35326dc08f0f41
+    ulc_top/ulc_top.v                  11999977  d3d40471464dc0d51df146ce7e08a818a995847b18e3008729c750ebf6e85cb4
+    ulc_part/ulc_part_SS.spef         121662714  d83603434e9da07954529d48ae6080de80626f85e34009749ce220a879dfb3e4
+    ulc_part/ulc_part_TT.spef         121662714  d83603434e9da07954529d48ae6080de80626f85e34009749ce220a879dfb3e4
+    ulc_part/ulc_part_FF.spef         121662714  d83603434e9da07954529d48ae6080de80626f85e34009749ce220a879dfb3e4
+    ulc_top/ulc_top_SS.spef           115883796  f524ffbfecc0068e05ec8a5187c77b264efe8b3a7c0a6a9c5b89c877da1e456b
+    ulc_top/ulc_top_TT.spef           115883796  f524ffbfecc0068e05ec8a5187c77b264efe8b3a7c0a6a9c5b89c877da1e456b
+    ulc_top/ulc_top_FF.spef           115883796  f524ffbfecc0068e05ec8a5187c77b264efe8b3a7c0a6a9c5b89c877da1e456b
+    ulc_part/ulc_part_func_SS.sdc        295675  c08c42801ce6220d478bac45fcf6cb69f32678f9681c5143cac41c30147cbe8c
+    ulc_part/ulc_part_func_TT.sdc        295678  a573a47c39b4c55e6d5dc65d5c14a8c889a2e51b1fe1779a5d1715e20db9281d
+    ulc_part/ulc_part_func_FF.sdc        295707  b44696e38457c4cd4600695407def3db87d17424cb9c15ec8e071c37d7ac3f62
+    ulc_part/ulc_part_shift_SS.sdc       296301  014d8b2f9667eb09d3f8e0359f61a4338927ec12ca2dd074fee685b12b9924ac
+    ulc_part/ulc_part_shift_TT.sdc       296304  7df68d7c752217cb437f5e71c498ffa2ca4c38a0cba92fe630f840bd3ccfb124
+    ulc_part/ulc_part_shift_FF.sdc       296333  fa9bf1bff292359248a2e8f69459c9c3a7b696febf6b6e0610d102322a699315
+    ulc_top/ulc_top_func_SS.sdc          139642  a397c71ce2f5bf6c0e6f1f2e6f993098feb784996b64ca7200f55e85a13c1eab
+    ulc_top/ulc_top_func_TT.sdc          139173  74263282fc7d77c4ebcd0a902efc8fc17e2a5c1231e81b6781325625a55420d9
+    ulc_top/ulc_top_func_FF.sdc          139167  90a37c8d9820dadb148be9a2a26c61abc984f6a4d39d3f3b719a1d1b2bde9c0e
+    ulc_top/ulc_top_shift_SS.sdc         138119  7abab13d48a05f82a141b2b502b63500ef376d749671b3d45e1103f76ae74bbb
+    ulc_top/ulc_top_shift_TT.sdc         138121  9e427783118e7c8e302198cd27d0bc1ec223680833fd995d949de0341d55c712
+    ulc_top/ulc_top_shift_FF.sdc         138115  5761a5b8ce83ddf29aa1619251f1ffb6e99574cf910429e0113054274fcf1944
 
 The GDS files carry the time at which they were streamed, so their digests change at every build while their
 sizes do not. The partition's and the merged top's sizes equal those of the final stages' own
@@ -257,8 +256,8 @@ and SPEF that they were written from in their first line, so their digests also 
 Times
 -----
 
-One session a step, one thread a session, two sessions at a time (``make -j2``), beside other layout runs on the
-machine. The whole ``make -j2 views`` from an empty ``build/views/`` took 18.7 minutes with the comparison of
+These times are r14's build (run r19's was not timed). One session a step, one thread a session, two sessions at
+a time (``make -j2``), beside other layout runs on the machine. The whole ``make -j2 views`` from an empty ``build/views/`` took 18.7 minutes with the comparison of
 the worst paths alone. With the port slacks the sixteen comparison sessions took 598 s, about a minute more.
 
 .. list-table::
@@ -304,8 +303,8 @@ the worst paths alone. With the port slacks the sixteen comparison sessions took
 Left open
 ---------
 
-- The views are r14's. The release run builds them again from its own databases and sign-off runs, and its
-  record gives their digests.
+- The views are those of the runs of record r18a and r19b. The release run builds them again from its own
+  databases and sign-off runs, and its record gives their digests.
 - The Liberty files model the functional mode only, since they are written from the functional constraints.
 - No tool read the top's LEF and Liberty back, and the top's timing model was not compared with flat timing
   across both levels. The partition's Liberty and LEF are the abstract that the top and its sign-off run used.
