@@ -631,41 +631,21 @@ Every miss stands in ``signoff/pending`` with its figure.
      - Figure
      - Run
    * - Flat timing
-     - setup -13.7 ps at SS in ``func``; flop skew 133.8 ps against 100; hold 0.0 ps at SS and +0.8 ps at FF
-     - r14a with r15b
-   * - Top setup
-     - -27.5 ps at SS from ``out_tready`` into the output data registers, 118 endpoints, TNS -1,534 ps
-     - r15b
-   * - Top slew
-     - 8 cloned clock gates' SE pins at 606 ps (limit 320)
-     - r15b
-   * - Top clock slew
-     - 2 register clock pins over 60 ps at TT, worst 67.8 ps
-     - r15b
-   * - Top routing
-     - 2 M7 spacing markers beside the H-tree's centre bar
-     - r15b
+     - flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS; setup +16.6 ps, hold
+       +13.2 ps at SS and +3.7 ps at FF are met
+     - r18a with r19b
+   * - Top verdict
+     - the whole recorded run of r19b had passed 23 checks, with ``ir`` open on its 'tool:' row, when the
+       notes were written; DRC, the RTL check and mutants had not reported
+     - r19b
    * - Top RTL check
      - merged and recoded registers unpaired, a fault of the check shown by reduced cases (the project's
        co-simulation stands in)
-     - r14b
-   * - Top levels
-     - no passing run of the partition's own
-     - r15b
+     - r17
    * - Top IR
-     - 3.76% on VDD and 4.31% on VSS at the partitions' nodes, a fault of the analysis (the share check stands
-       in at 2.25% and 2.56%)
-     - r14
-   * - Partition hold
-     - -2.3 ps at SS (26 endpoints), -0.9 ps at FF (1 endpoint)
-     - r14a
-   * - Partition slew
-     - 16 pins over 320 ps at SS, worst 400.1 ps
-     - r14a
-   * - Partition RTL check
-     - 617 of 7,550 registers unpaired, a fault of the check shown by reduced cases; the flow's synthesis now
-       keeps the names with which the whole partition passes
-     - r14a
+     - 3.83% on VDD and 4.39% on VSS at the partitions' nodes, a fault of the analysis (the share check stands
+       in at 2.25% and 2.56%, run on r14)
+     - r19b, r14
    * - Cell counts
      - both levels about twice their estimates
      - r01

@@ -185,3 +185,68 @@ So the spine's latest may come no later than about 563 ps for a skew of 100 ps. 
 sinks moved onto a leaf of their own group within reach instead of behind a buffer (as the port registers
 now are), and the group balancing held to the tap's target rather than its latest gated group, with the gated
 groups' own subtrees shortened where they are the latest.
+
+Whole recorded sign-off run of r19b
+-----------------------------------
+
+``signoff run signoff/ulc_top.toml -j 6 --record`` started at commit a4d870d, beside the pre-check above, flat
+timing, the hand-off views and the project's checks. At this record's commit it had not finished: the top's DRC
+runs in 274 windows, five at a time, and had written 77 of them after 56 minutes, so it needs about two hours
+more; the RTL check and the mutants were also still running. What it had printed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4        PASS  size         2 of 2        PASS  grid         7 of 7
+    PASS  structure    6 of 6        PASS  design      14 of 14       PASS  equiv        6 of 6
+    PASS  crossings    7 of 7        PASS  lvs          7 of 7        PASS  parasitics   3 of 3
+    PASS  electrical  13 of 13       PASS  slack       48 of 48       PASS  corners     11 of 11
+    PASS  power        4 of 4        PASS  macros      11 of 11       PASS  bench       15 of 15
+    PASS  clocks      16 of 16       PASS  exceptions   3 of 3        PASS  constrained 19 of 19
+    PASS  sdc         21 of 21       PASS  routing      6 of 6        PASS  coverage     7 of 7
+    PASS  gatesim     22 of 22
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.8309 % (at most 2), 26.8 mV at u_part_sw (74.784, 91.26) [open: tool: ...]
+          fail drop/VSS: 4.386 % (at most 2), 30.7 mV at u_part_ne (280.728, 279.175) [open: tool: ...]
+    N/A   rebuilt, frozen, antenna
+
+The IR check fails only on its 'tool:' row, with the drop at the partitions' nodes where the analysis takes
+each partition's current in (r14: 3.76% and 4.31%). No verdict: drc, rtl, mutants, levels, goals and faults
+had not reported, and ``runs/signoff.csv`` still holds r18a's recorded figures. The project's share check
+(``make checks-ir``) reads the run's ``report.json``, which is written at its end, so it was not run on r19b.
+
+The project's other checks on r18a's and r19b's final views (``make checks-slvt checks-hold checks-floorplan
+checks-hop checks-fourstate``) all passed: SLVT 1.8% and 3.1% of cells, hold buffers 6.19% and 2.67% of
+standard-cell area (top 3,583 buffers, 261.2 of 9,765.3 um2), channels 5.4 to 5.508 um with no logic cell in
+them, spine utilization 56.5%, the partial-sum hop at both levels, and the four-state run (400 cycles, no
+control output unknown). ``make scan-shift`` passed on both final netlists (top: 21 chains, 2,960 cycles, no
+mismatch), and ``make checks-rtl-cosim`` passed on r19b's netlist (three downdates, every corrected set compared).
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - before (record)
+     - r19
+   * - Late spine tap at SS (tree stage)
+     - mean 637.9 ps, up to 684.8 ps (r18b)
+     - mean 529.3 ps, up to 573.1 ps (r19b)
+   * - Top router violations
+     - 74 after routing, 27 after the ECO (r18b, by ``g_edge[2]``)
+     - 0 and 0 (r19a, r19b)
+   * - Top setup and hold at sign-off
+     - -27.5 ps, +4.0 ps (r15b, sign-off); +10.8 ps, +3.7 ps (r18b, pre-check)
+     - +16.6 ps, +3.7 ps at FF (r19b, sign-off)
+   * - Top port window
+     - 64.5 ps against 45.2 (r19a, pre-check)
+     - met (r19b, sign-off)
+   * - Flat setup and hold
+     - -13.7 ps, 0.0/+0.8 ps at SS/FF (r14a with r15b)
+     - +16.6 ps, +13.2/+3.7 ps at SS/FF (r18a with r19b)
+   * - Flop skew, insertion delay
+     - 133.8 ps, 585.1 ps (r14a with r15b)
+     - 148.4 ps, 611.4 ps (r18a with r19b), both missed
+   * - Top verdict
+     - SIGNOFF FAIL (r15b)
+     - not reached at this commit: 23 checks passed, ir open on its 'tool:' row, drc, rtl and mutants running

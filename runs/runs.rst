@@ -399,3 +399,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 27 (router)
      -
      - r18_closure
+   * - r19a
+     - ulc_top, 1ee2725 on r18a's abstract (eight threads)
+     - tree stage to the final stage from r18b's placement, sign-off pre-check of slack, clocks, electrical, routing and levels; not a run of record
+     - +12.5 (sign-off pre-check)
+     - 0
+     - +2.2 at FF (sign-off pre-check)
+     - 0
+     - 0 (router)
+     -
+     - r19_closure
+   * - r19b
+     - ulc_top, aa8b044 on r18a's abstract (eight threads); sign-off at a4d870d
+     - tree stage to the final stage from r18b's placement; whole recorded sign-off run started, not finished at the record's commit (23 checks passed, ir open on its 'tool:' row, drc, rtl and mutants running); flat timing with r18a
+     - +16.6 (sign-off)
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 9,765
+     - r19_closure
