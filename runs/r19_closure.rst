@@ -191,8 +191,9 @@ Whole recorded sign-off run of r19b
 
 ``signoff run signoff/ulc_top.toml -j 6 --record`` started at commit a4d870d, beside the pre-check above, flat
 timing, the hand-off views and the project's checks. At this record's commit it had not finished: the top's DRC
-runs in 274 windows, five at a time, and had written 77 of them after 56 minutes, so it needs about two hours
-more; the RTL check and the mutants were also still running. What it had printed::
+runs in 274 windows, five at a time, and had written 77 of them after 56 minutes, so it needed about two hours
+more, and the session's end stops it; the RTL check and the mutants were also still running. The run is to be
+made again on the top of record. What it had printed::
 
     PASS  lock         2 of 2 items passed
     PASS  placement    4 of 4        PASS  size         2 of 2        PASS  grid         7 of 7

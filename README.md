@@ -44,7 +44,8 @@ Figures come from the partition's run r18a (`SIGNOFF PASS`, 28 checks passed, at
 `runs/r18_closure.rst`) and the top's run r19b (flow of commit aa8b044 on r18a's abstract and GDS; record
 `runs/r19_closure.rst`, table in `runs/runs.rst`). r19b's whole recorded sign-off run was started at commit
 a4d870d and had not finished at this commit: 23 checks passed, `ir` open on its 'tool:' row, and drc, rtl and
-mutants still running, so there is no verdict yet and `runs/signoff.csv` holds r18a's recorded figures. Flat
+mutants still running when the session ended, which stopped it: there is no verdict yet, the run is to be made
+again, and `runs/signoff.csv` holds r18a's recorded figures. Flat
 timing, the project's checks, the scan shift simulation, the co-simulation and the hand-off views
 (`runs/views.rst`) ran on r18a and r19b. `make sim` last passed all twelve runs at commit 504526c, whose RTL
 this commit keeps; sign-off's bench check passed 15 of 15 in r19b's run.
