@@ -363,6 +363,7 @@ module ulc_ctrl
   ulc_ring_node u_ring_node (
     .ring_clk            (ring_clk),
     .ring_rst            (ring_rst),
+    .ring_port_rst_n     (ring_rst_n_sync),
     .core_in_reset       (core_rst_in_ring),
     .ring_in_data        (ring_in_data),
     .ring_in_valid       (ring_in_valid),

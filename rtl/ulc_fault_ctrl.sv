@@ -150,8 +150,11 @@ module ulc_fault_ctrl
     end else begin
       for (int chain = 0; chain < 32; chain++) begin
         if (flag_valid && (flag_dead[chain] || flag_sat[chain]) && !excluded[chain]) begin
+          // A chain keeps the kind it was queued with: a later flag on a queued chain changes nothing.
           pending[chain] <= 1'b1;
-          pending_saturated[chain] <= ~flag_dead[chain] & (pending_saturated[chain] | ~pending[chain]);
+          if (!pending[chain]) begin
+            pending_saturated[chain] <= ~flag_dead[chain];
+          end
         end
         if (commit && excluded[chain]) begin
           requeue[chain] <= 1'b1;

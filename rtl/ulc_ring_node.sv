@@ -5,6 +5,7 @@
 module ulc_ring_node (
   input  logic ring_clk,
   input  logic ring_rst,
+  input  logic ring_port_rst_n,
   input  logic core_in_reset,
 
   input  logic [7:0] ring_in_data,
@@ -215,8 +216,13 @@ module ulc_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+  // ring_out_valid and the frame's remaining count clear as soon as ring_rst_n falls, from the reset
+  // synchronizer's asynchronous assertion, since the synchronous ring_rst reaches them two ring clocks later.
+  always_ff @(posedge ring_clk or negedge ring_port_rst_n) begin
+    if (!ring_port_rst_n) begin
+      ring_out_valid <= 1'b0;
+      out_remaining <= 2'd0;
+    end else if (ring_rst) begin
       ring_out_valid <= 1'b0;
       out_remaining <= 2'd0;
     end else if (frame_done) begin
