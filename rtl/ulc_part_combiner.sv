@@ -169,8 +169,8 @@ module ulc_part_combiner
     );
   end
 
-  // block results keep bits 31:7; the rounding carry is added at the output. A sum stays
-  // below 2^30 in magnitude, so the rounded sum always fits 24 bits.
+  // block results keep bits 31:7; the rounding carry is added at the output. A sum is at
+  // most 2^30 in magnitude, so the rounded sum always fits 24 bits.
   logic                            capture;
   logic                            result_clk;
   logic [NUM_CMAC*RESULT_BITS-1:0] results;
