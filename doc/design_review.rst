@@ -58,8 +58,8 @@ the same bench with ``NUM_CMAC`` = 4 covers the other count. No requirement was 
      - The 24,000-clock bound was counted from the commit, so a fault early in a long session waited 2,448 beats or,
        with a slow host, without end.
      - major
-     - Gram beats come last and back to back, a fault in the weight beats aborts the session, and the bound counts
-       from the flagged symbol's ``tlast``.
+     - Gram beats come last, and the bound holds when they are sent back to back. A fault in the weight beats
+       aborts the session, and the bound counts from the flagged symbol's ``tlast``.
      - test=faults (fault in weight beats and in Gram beats, measured from ``tlast``)
    * - R8
      - Two chains flagged at one ``tlast`` need 36,864 clocks of multiply-accumulates, and both cannot meet 24,000.
@@ -142,8 +142,9 @@ the same bench with ``NUM_CMAC`` = 4 covers the other count. No requirement was 
      - test=ordering (commit and fault right after a swap)
    * - C3
      - Shared exponent on ``dd_``. We checked the ranges. With alpha clamped to [2^-14, 1], the exponent spans 0 to 14.
-       The mantissa stays below 2 in magnitude, because the weight is below 1 and m below 2. The S4 case gives e = 2,
-       m = 1.0 and survivors of exactly 0.3.
+       The mantissa stays below 2 in magnitude, because the weight is below 1 and m below 2. The S4 case gives
+       e = 2, m = 1.0 and survivors of 0.3 in exact values. Stored, it gives alpha = 0.2504, e = 1, m = 32,720
+       (1.997), b = 1.498 x 2^1 and survivors of 0.2996.
      - sound
      - None needed.
      - The model against an MMSE solution, test=faults

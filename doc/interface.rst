@@ -214,9 +214,12 @@ Alignment after a core reset
 A core reset empties the lane FIFOs, which may have held different numbers of samples. After the reset each lane
 accepts and drops samples up to and including its first ``tlast``, with ``rxN_tready`` high. It then keeps
 samples for the join, which waits until all four lanes have dropped through a ``tlast``. The four sources must
-stand within 16 samples of one another when the reset ends. A lane that dropped more than 16 samples fewer than
-another was still in the previous symbol and drops through one more ``tlast``. Combining resumes at a symbol
-start on all four lanes, and that symbol is the first that the detectors judge.
+stand within 16 samples of one another when the reset ends. Each lane counts the samples that it dropped, its
+``tlast`` included, up to 63, and the lanes are compared by these counts. A lane on the near side of a ``tlast``
+therefore counts a few samples, and a lane past it counts the rest of the next symbol, which reaches 63 for any
+allowed symbol. A lane that counted more than 16 fewer than another was still in the previous symbol. It discards the
+samples that it has kept since its ``tlast`` (at most four) and drops through one more ``tlast``. Combining
+resumes at a symbol start on all four lanes, and that symbol is the first that the detectors judge.
 
 
 Load stream
@@ -282,11 +285,13 @@ conjugate of the regularized Gram matrix, and Gs(l,k) for l > k is taken as conj
 Sessions
 ~~~~~~~~
 
-A session is a run of weight beats, in any order, followed by the 144 Gram beats for rows 0 to 143, each once, back to
-back and with ``ld_last`` on the last. Any beat opens a session, and ``ld_last`` commits it. A commit arms a swap to the
-new set (section Which set a symbol uses). Weight words that a session does not write keep what the idle copy held. A
-beat with a group above 71, a row above 143, nonzero ``ld_addr[11:8]`` on a Gram beat, ``ld_last`` on a weight beat, or a
-weight beat after a Gram beat is not allowed, and its effect is undefined.
+A session is a run of weight beats, in any order, followed by the 144 Gram beats for rows 0 to 143, in any order and
+each once, with ``ld_last`` on the last. Any beat opens a session, and ``ld_last`` commits it. A commit arms a swap to
+the new set (section Which set a symbol uses). Weight words that a session does not write keep what the idle copy held,
+and a word written twice in one session keeps the later beat's value. ``ld_valid`` may drop between Gram beats, and a
+fault that waits for ``ld_last`` is then late by the length of the pauses (section Bounds). A beat with a group above
+71, a row above 143, nonzero ``ld_addr[11:8]`` on a Gram beat, ``ld_last`` on a weight beat, or a weight beat after a
+Gram beat is not allowed, and its effect is undefined.
 
 A fault can abort a session while it is in its weight beats (section Where requests meet). After an abort the block
 accepts and drops every beat through that session's ``ld_last`` and commits nothing. The host must finish the aborted
@@ -301,8 +306,8 @@ Ready
 - from the second clock after a commit (the ``ld_last`` transfer) until 80 clocks after its swap,
 - from a ``fault_done`` until 80 clocks after its swap,
 - while a downdate is being armed, for at least one clock, and while it runs,
-- for a few clocks when the beat buffer or a partition's write queue is full, and in every other clock while
-  one beat waits in the buffer.
+- for one clock at a time while the beat buffer is full because its head waits for a partition's write credit,
+  and in every other clock while one beat waits in the buffer.
 
 The block learns of a transfer only in the clock after it, so ``ld_ready`` can still be high in the clock right
 after an ``ld_last`` transfer, and it is low in the second clock after it. A beat taken in that first clock is the
@@ -311,9 +316,11 @@ session opens no earlier than 80 clocks after the swap. The ``ld_last`` of an ab
 beat taken after it waits for no swap.
 
 While a session sends its Gram beats, a queued downdate does not lower ``ld_ready``, and the beats go on to
-``ld_last``. Before the first commit after a core reset, queued chains do not lower it either. A Gram beat of an
-open session, accepted in the clock before ``ld_ready`` falls for a downdate or in that clock, does not stop the
-fall. The fault then waits for ``ld_last``, and ``ld_ready`` rises again within three clocks after every beat
+``ld_last``. This does not cover the dropped beats of an aborted session. A fault during them starts its downdate
+at once, and the rest of that session waits until 80 clocks after that downdate's swap. Before the first commit
+after a core reset, queued chains do not lower ``ld_ready`` either. A Gram beat of an open session, accepted at the
+last rising edge at which ``ld_ready`` is high before it falls for a downdate or at the edge before, does not stop
+the fall. The fault then waits for ``ld_last``, and ``ld_ready`` rises again within three clocks after every beat
 accepted before the fall has left the beat buffer. A weight beat ahead of the Gram beat can wait there for a
 partition's write credit.
 
@@ -346,9 +353,10 @@ The testbench compares each word bit for bit with the reference model. Weights c
 specification, section The downdate, bit for bit.
 
 ``out_tvalid`` stays high with its word and ``out_tlast`` unchanged until the transfer. ``out_tready`` may change in any
-clock. With ``out_tready`` held high, the last word of a block of ``NUM_CMAC`` subcarriers is presented at most 160
-clocks after the clock in which the block's last sample is accepted on the last of the four lanes. When ``out_tready``
-is low the block fills its output FIFO and then holds the lanes, and nothing is lost.
+clock. With ``out_tready`` held high from the clock in which the first lane accepts the block's first sample, the last
+word of a block of ``NUM_CMAC`` subcarriers is presented at most 160 clocks after the clock in which the block's last
+sample is accepted on the last of the four lanes. When ``out_tready`` is low the block fills its output FIFO and then
+holds the lanes, and nothing is lost.
 
 Until a committed set has gone live after a core reset, the words carry undefined values with correct framing.
 
@@ -392,9 +400,13 @@ Bounds
 
 A chain flagged at the end of a symbol, after a first commit and with no downdate running or queued, gets its
 ``fault_done`` within 21,612 clocks
-of the clock in which that symbol's ``tlast`` is accepted on the last of the four lanes, with combining at full load.
-The requirement is 24,000 clocks. The bound holds when the fault waits for a session's Gram beats sent back to back,
-and when it falls within the swap guard.
+of the clock in which that symbol's ``tlast`` is accepted on the last of the four lanes, at any combining load up to
+full. The requirement is 24,000 clocks. The bound holds when the fault falls within the swap guard, and when it waits
+for a session's Gram beats sent back to back, with ``ld_valid`` high in every clock from the first Gram beat to
+``ld_last``.
+
+A re-removal (kind 3) gets its ``fault_done`` within 21,612 clocks of the committing ``ld_last`` transfer, and 21,612
+more for each downdate ahead of it. So does a chain flagged before the first commit after a core reset.
 
 Two chains flagged at one ``tlast`` are handled one after the other, lowest number first, and the second ``fault_done``
 comes within 2 x 21,612 = 43,224 clocks of that ``tlast``. One multiply-accumulator per partition cannot do better.
@@ -415,6 +427,11 @@ Once it is armed and no longer held:
 The point is the clock of the ``ld_last`` transfer or, when downdates run between the commit and the swap, the clock
 of the last ``fault_done``. ``ld_ready`` stays low until at least
 80 clocks after the first sample of the first symbol on the new set has been accepted on every lane.
+
+A chain flagged at a symbol's ``tlast`` joins the queue at some clock between the clock in which that ``tlast`` is
+accepted on the last lane and the clock in which the symbol's last word is presented. Within that window its order
+against a swap due at the next symbol's first sample, a ``CONTROL`` clear, or a held beat leaving the buffer is
+free.
 
 
 Register ring
@@ -503,7 +520,8 @@ and its response carries the current value.
      - ``STATUS``
      - RO
      - 0x00
-     - bit 0 session aborted (sticky), bit 1 core in reset, bit 2 downdate running, bit 3 swap pending
+     - bit 0 session aborted (sticky), bit 1 core in reset, bit 2 downdate running, bit 3 swap pending (set from a
+       commit or a ``fault_done`` until its swap, also while a downdate corrects the committed set in place)
    * - 0x12
      - ``FAULT_COUNT``
      - RO
@@ -528,14 +546,18 @@ During a reset
 ~~~~~~~~~~~~~~
 
 While the core is in reset the ring keeps working. ``STATUS`` reads 0x02, ``EXCL_MASK``, ``FAULT_COUNT`` and ``LAST_FAULT``
-read 0, threshold writes are kept, and ``CONTROL`` writes do nothing. When the core reset ends, the ring sends the
-thresholds to the core again.
+read 0, threshold writes are kept, and ``CONTROL`` writes do nothing. These reset values show from at most 32
+``ring_clk`` cycles after ``rst_n`` falls, and the same lag of at most 32 ``ring_clk`` cycles holds after it rises.
 
 While ``ring_rst_n`` is low, and for at most 8 ``ring_clk`` cycles after it rises, the ring input is ignored and
 ``ring_out_valid`` is low. A frame cut by the reset is dropped whole, and a frame that is leaving is cut on ``ring_out``
-too, so the next node drops it. A ring reset returns every ring register to its reset value. The core keeps its last
-thresholds during the reset and combining goes on. When the ring is back it sends its thresholds to the core again,
-and these are the reset values. The detectors then flag nothing until the host writes them.
+too, so the next node drops it. A ring reset returns every ring register to its reset value. ``EXCL_MASK``, ``STATUS``,
+``FAULT_COUNT`` and ``LAST_FAULT`` may read their reset values until at most 32 ``ring_clk`` cycles after the ring takes
+input again. The core keeps its last thresholds during the reset and combining goes on. The thresholds that the ring
+sends when it is back are the reset values, so the detectors flag nothing until the host writes them.
+
+After either reset the ring sends its thresholds to the core again within 32 ``ring_clk`` cycles after the reset ends.
+It sends the thresholds that it holds at that moment, so a threshold write that meets the resend takes effect as usual.
 
 
 Resets
@@ -586,11 +608,11 @@ is free.
    * - Load against downdate
      - ``ld_ready`` falls at least one clock before a downdate starts. A beat accepted up to then belongs to the
        session and falls under the next two cases. No beat is accepted while a downdate runs. A fault is judged
-       against the session in the clock in which ``ld_ready`` falls for its downdate, not at the ``tlast``. If
-       the session's first Gram beat has been accepted by then, that clock included, the fault waits for
-       ``ld_last``. Otherwise the session is aborted. With no session open, a beat accepted in the last two clocks
-       before the fall opens none. It waits, with any beat behind it, until the downdate and its swap are over,
-       and nothing is aborted.
+       against the session at the last rising edge at which ``ld_ready`` is high before it falls for the
+       downdate, not at the ``tlast``. If the session's first Gram beat has been accepted at that edge or earlier,
+       the fault waits for ``ld_last``. Otherwise the session is aborted. With no session open, a beat accepted at
+       that edge or the one before opens none. It waits, with any beat behind it, until the downdate and its swap
+       are over, and nothing is aborted. A beat accepted one edge earlier opens its session.
    * - Load against swap
      - A swap is armed only after every load write and Gram write of the committed session has reached its SRAM.
        From the second clock after a commit until 80 clocks after its swap ``ld_ready`` is low, and at most one set

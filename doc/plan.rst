@@ -192,8 +192,12 @@ the N-bit signed range. The model, the RTL and the testbench follow these format
      - Q1.15
      - c = sat(round(sum_l v_n,l a_l, 12), 16), the sum exact at 2^-27
 
-The accumulator cannot overflow. One real part is at most 2 x 2^11 x 2^15 = 2^27 in magnitude and eight
-of them stay below 2^30. The output has the same LSB as a sample.
+The accumulator cannot overflow. One real or imaginary part is at most 2 x 2^11 x 2^15 = 2^27 in magnitude,
+and eight of them at most 2^30, which 32 bits hold. The partial sums can clamp. With every weight field at
+-32768 and every sample component at -2048, each imaginary part is 2^27, a partition's rounded sum is 2^22,
+and the lower partitions' 24-bit sums clamp at 2^23 - 1, so every layer of the output word reads 0x7fff0000.
+Only the lower clamp is out of reach, because the least sum of two partitions is -2^23 + 2^7. The output has
+the same LSB as a sample.
 
 
 Load and swap
@@ -229,13 +233,16 @@ Load sessions
 ~~~~~~~~~~~~~
 
 The host sends weights and Gram matrices on the 128-bit load stream. A session writes weight words into the
-idle copy, then the 144 Gram beats (two for each of the 72 groups) into the Gram SRAMs, back to back, and
-marks its last beat with ``ld_last``, which commits it. Any beat opens a session. A commit arms a swap.
+idle copy, then the 144 Gram beats (two for each of the 72 groups) into the Gram SRAMs by row, in any order,
+and marks its last beat with ``ld_last``, which commits it. Any beat opens a session. A commit arms a swap.
 
 Weight beats leave the spine through a small beat buffer and a credit of eight writes for each partition,
-and each partition reports when all its accepted writes have reached the SRAMs. A swap is armed only when
-every partition reports this and the Gram writes are done. A set committed with ``ld_last`` right before a
-symbol's first sample therefore never swaps in ahead of its own last write.
+and each partition reports when all its accepted writes have reached the SRAMs. A credit comes back eight
+clocks after it is spent, so eight credits keep up with one write a clock, and a write loses its SRAM to the
+combiner's read for at most one clock in four. A weight beat therefore waits at most one clock for its credit.
+A swap is armed only when every partition reports that its writes are done and the Gram writes are done. A set
+committed with ``ld_last`` right before a symbol's first sample therefore never swaps in ahead of its own last
+write.
 
 The load inputs meet at most a load enable. ``ld_valid`` goes into a plain register, and each beat into a
 capture register that loads while ``ld_ready`` is high, with a skid register behind it for the older beat while
@@ -306,9 +313,12 @@ The exponent
 places (0 to 14) into (2^26, 2^27], takes the mantissa m = floor(2^41 / A) in [2^14, 2^15), and sends b as a
 Q2.14 mantissa with exp = e on ``dd_exp``. The partitions shift each product by the exponent before adding it
 to the weight. Take one layer where the failed chain has h = 1, the 31 others h = 0.1 and sigma^2 = 0.023.
-Then v_f = 0.75, every survivor has v = 0.075, a = 1 and alpha = 0.25. The front end finds e = 2, m = 1.0 and
-b = 0.75 x 2^2 = 3, and each survivor becomes 0.075 + 0.075 x 3 = 0.3, as an MMSE solution without chain f
-gives. In a fixed Q1.15 format b would saturate at 1 and the survivors would get half of that.
+In exact values v_f = 0.75, every survivor has v = 0.075, a = 1 and alpha = 0.25, which give e = 2, m = 1.0
+and b = 0.75 x 2^2 = 3, and each survivor becomes 0.075 + 0.075 x 3 = 0.3, as an MMSE solution without chain f
+gives. Stored in the interface's formats, v_f = 24,582 (Q1.15) and Gs00 = 682 (Q7.9) give a = 4,093 and
+alpha = 0.2504. The front end then finds e = 1, m = 32,720 (1.997) and b = 1.498 x 2^1, still 3 in true value,
+and every survivor ends at 0.2996 (9,817). In a fixed Q1.15 format b would saturate at 1 and the survivors
+would get half of 0.3.
 
 Alpha is clamped at 2^-14. Random channels give alpha near 0.88, far above.
 
@@ -337,7 +347,7 @@ four have raised ``dd_done``.
      - 21,612
 
 The requirement is 24,000 clocks, which leaves 2,388. The start allowance holds the longest of the waits
-that can come first: the 144 Gram beats of a session that is sending them, or the 80-clock swap guard.
+that can come first: the 144 Gram beats of a session that sends them without pauses, or the 80-clock swap guard.
 The two never occur together, because ``ld_ready`` is low during the guard.
 
 Two chains flagged at one ``tlast`` are handled one after the other, and the second ``fault_done`` comes within
@@ -391,7 +401,9 @@ These rules decide every case where a load, a downdate and a swap can meet.
 
 For example, a session commits during symbol s, and chain 5 is flagged at its ``tlast``.
 With the swap pending, the downdate reads the committed set from the idle copy and corrects it in place. The
-swap waits until ``fault_done``, and the first symbol after it runs on the committed set without chain 5.
+swap waits until ``fault_done``, and the first symbol after it runs on the committed set without chain 5. This
+holds when chain 5 is queued before the join takes the first sample of symbol s+1. Otherwise the swap comes
+first, and the downdate corrects the new active set into the idle copy for a second swap.
 
 
 Resets
@@ -1131,9 +1143,6 @@ Function and verification
   controller's registers, and the held beat leaves as the guard runs out. The interface's row Load against swap
   says a flag within the 80 clocks aborts nothing. A standalone bench of the load router and fault controller
   showed it with the flag 79 and 80 clocks after the swap; earlier flags abort nothing.
-- The interface's section Alignment after a core reset does not say how lane positions are compared across a
-  tlast for its 16-sample rule, nor that samples a lane kept before it learns to drop one more symbol are
-  dropped too. The testbench assumes they are.
 - Two mutant survivors of the partition have no test (runs r13 and r14, where the mutants check passes at 93.3%,
   100% in control). Run r12's survivor with ``token_valid[STAGES]`` stuck at 1 is now caught by the
   ``reset_length`` sweep.
