@@ -558,7 +558,7 @@ module ulc_tb;
   bit core_checks_on;
   bit ring_checks_on;
   int core_reset_clocks;
-  int ring_reset_clocks;
+  int ring_reset_edges;
   longint core_release_cycle;
   longint ring_release_cycle;
   int core_resets;
@@ -569,14 +569,6 @@ module ulc_tb;
       core_reset_clocks <= core_reset_clocks + 1;
     end else begin
       core_reset_clocks <= 0;
-    end
-  end
-
-  always @(posedge ring_sample_clk) begin
-    if (!ring_rst_n) begin
-      ring_reset_clocks <= ring_reset_clocks + 1;
-    end else begin
-      ring_reset_clocks <= 0;
     end
   end
 
@@ -600,9 +592,17 @@ module ulc_tb;
     end
   end
 
-  always @(posedge ring_sample_clk) begin
-    if (ring_reset_clocks >= 4 && ring_out_valid !== 1'b0) begin
-      fail($sformatf("ring_out_valid high %0d ring clocks into a ring reset", ring_reset_clocks));
+  // ring_out_valid as the next node takes it, 10 ps before each ring_clk edge, so that a ring reset that
+  // falls anywhere in a ring cycle is judged from the first edge after it
+  always @(posedge ring_bench_clk) begin
+    #1.24;
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+      if (ring_resets != 0 && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid high at ring_clk edge %0d of a ring reset", ring_reset_edges));
+      end
+    end else begin
+      ring_reset_edges = 0;
     end
   end
 
@@ -1799,7 +1799,7 @@ module ulc_tb;
     core_checks_on = 0;
     ring_checks_on = 0;
     core_reset_clocks = 0;
-    ring_reset_clocks = 0;
+    ring_reset_edges = 0;
     core_resets = 0;
     ring_resets = 0;
     joined_subcarriers = 0;

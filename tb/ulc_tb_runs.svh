@@ -515,6 +515,88 @@
   // ---------------------------------------------------------------------------
   // register ring
 
+  // A ring reset falls at a random point of a ring cycle and of the frame stream, while hop-0 reads of an
+  // unlisted address come back as responses with one idle clock between them.
+  localparam logic [6:0] STREAM_ADDR = 7'h0B;
+  localparam int PHASE_TRIALS = 96;
+
+  bit ring_stream_on;
+  bit ring_stream_busy;
+
+  task automatic ring_stream();
+    ring_stream_busy = 1;
+    while (ring_stream_on) begin
+      ring_send(8'h00, {1'b0, STREAM_ADDR}, 8'h00);
+    end
+    ring_stream_busy = 0;
+  endtask
+
+  function automatic int stream_frames(string where);
+    int count;
+    count = 0;
+    while (ring_received.size() != 0) begin
+      frame_t frame;
+      frame = ring_received.pop_front();
+      if (frame !== {8'h80, 1'b0, STREAM_ADDR, 8'h00}) begin
+        fail($sformatf("ring response %h %s", frame, where));
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // The fall lands 0.03 ns + k x 0.1 ns after a ring_bench_clk edge, never on an edge of the bench's clocks
+  // or on the ring_out_valid check 10 ps before ring_clk rises.
+  task automatic ring_reset_phase(int trial, output bit leaving);
+    int position;
+    int step;
+    int served;
+    int failed;
+    position = random_below(8);
+    step = random_below(98);
+    failed = errors;
+    ring_stream_on = 1;
+    fork
+      ring_stream();
+    join_none
+    ring_clocks(6 + position);
+    #(0.03 + 0.1 * step);
+    void'(stream_frames("before a ring reset"));
+    leaving = ring_out_valid === 1'b1;
+    ring_checks_on = 0;
+    ring_rst_n = 1'b0;
+    repeat (10) @(negedge ring_bench_clk);
+    ring_reset_release();
+    ring_clocks(20);
+    ring_stream_on = 0;
+    wait (!ring_stream_busy);
+    ring_clocks(12);
+    served = stream_frames("after a ring reset");
+    // frames that start more than 8 ring clocks after the release must be served
+    if (served < 2) begin
+      fail($sformatf("%0d responses in the 20 ring clocks after a ring reset", served));
+    end
+    if (errors != failed) begin
+      note($sformatf("trial %0d: ring_rst_n fell %0.2f ns after ring_bench_clk rose, %0d ring clocks into the stream, ring_out_valid %b",
+                     trial, 0.03 + 0.1 * step, 6 + position, leaving));
+    end
+  endtask
+
+  task automatic ring_reset_phases();
+    int leaving_count;
+    leaving_count = 0;
+    for (int trial = 0; trial < PHASE_TRIALS; trial++) begin
+      bit leaving;
+      ring_reset_phase(trial, leaving);
+      leaving_count += leaving ? 1 : 0;
+    end
+    note($sformatf("%0d ring resets at random phases, %0d with a response leaving as ring_rst_n fell", PHASE_TRIALS,
+                   leaving_count));
+    if (leaving_count == 0) begin
+      fail("no ring reset fell while a response was leaving");
+    end
+  endtask
+
   task automatic run_ring();
     logic [7:0] value;
     logic [31:0] mask;
@@ -525,7 +607,7 @@
     frame_t sent [$];
     logic [6:0] unused [7] = '{7'h02, 7'h03, 7'h0A, 7'h0B, 7'h14, 7'h40, 7'h7F};
     logic [6:0] read_only [6] = '{REG_ID, REG_VERSION, REG_EXCL_MASK, REG_STATUS, REG_FAULT_COUNT, REG_LAST_FAULT};
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
     read_model_sets();
     start_run(150.0);
 
@@ -652,6 +734,9 @@
       ring_received.delete();
     end
     ring_expect(REG_THR_POWER, 8'h11, "THR_POWER after cut frames");
+
+    // ring resets at random phases while responses leave
+    ring_reset_phases();
 
     // during a core reset the ring is served, core values read as reset values and thresholds are kept
     core_reset_assert();
