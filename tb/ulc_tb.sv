@@ -677,6 +677,7 @@ module ulc_tb;
     logic [31:0] low_power;
     logic [31:0] late_burst;
     logic [31:0] full_scale;
+    int clip_samples;
     bit model_stream;
   } symbol_command_t;
 
@@ -688,6 +689,7 @@ module ulc_tb;
   logic [31:0] weak_chains;
   logic [31:0] late_chains;
   logic [31:0] full_scale_chains;
+  int clipped_samples;
   int weak_amplitude;
   int lane_gap_percent;
   longint lane_samples_sent;
@@ -729,6 +731,10 @@ module ulc_tb;
     end else if (command.low_power[chain]) begin
       i_part = random_below(2) != 0 ? 12'(weak_amplitude) : 12'(-weak_amplitude);
       q_part = random_below(2) != 0 ? 12'(weak_amplitude) : 12'(-weak_amplitude);
+    end else if (command.clipped[chain] && command.clip_samples != 0) begin
+      // I at full scale in the first clip_samples subcarriers only
+      i_part = subcarrier < command.clip_samples ? 12'h7FF : normal_component();
+      q_part = normal_component();
     end else if (command.clipped[chain] && random_below(2) != 0) begin
       i_part = random_below(2) != 0 ? 12'h7FF : 12'h800;
       q_part = normal_component();
@@ -812,6 +818,7 @@ module ulc_tb;
     command.low_power = weak_chains;
     command.late_burst = late_chains;
     command.full_scale = full_scale_chains;
+    command.clip_samples = clipped_samples;
     command.model_stream = 0;
     for (int index = 0; index < count; index++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -831,6 +838,7 @@ module ulc_tb;
     command.low_power = '0;
     command.late_burst = '0;
     command.full_scale = '0;
+    command.clip_samples = 0;
     command.model_stream = 1;
     for (int lane = 0; lane < 4; lane++) begin
       lane_commands[lane].push_back(command);
@@ -1824,6 +1832,7 @@ module ulc_tb;
     weak_chains = '0;
     late_chains = '0;
     full_scale_chains = '0;
+    clipped_samples = 0;
     weak_amplitude = 64;
     output_stall_valid = 0;
     output_symbol_open = 0;

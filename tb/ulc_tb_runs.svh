@@ -409,12 +409,89 @@
   // ---------------------------------------------------------------------------
   // faults
 
+  // A chain flagged again while it waits in the queue keeps the kind it was queued with. Chain 3 is dead at
+  // the tlast of symbol s and its downdate starts. Chain 20 is flagged at the tlast of s + 1 and waits
+  // behind it, and is flagged the other way at the tlast of s + 4. Symbols are 24 subcarriers long.
+  localparam int SET_QUEUED = 17;
+  localparam int GRAM_QUEUED = 18;
+  localparam int QUEUED_FIRST = 3;
+  localparam int QUEUED_CHAIN = 20;
+  localparam int QUEUED_CLIPS = 6;
+
+  function automatic void flag_queued_chain(int kind);
+    dead_chains = kind == KIND_DEAD ? 32'(1) << QUEUED_CHAIN : '0;
+    clipped_chains = kind == KIND_SATURATED ? 32'(1) << QUEUED_CHAIN : '0;
+    clipped_samples = QUEUED_CLIPS;
+  endfunction
+
+  task automatic queued_flag_case(int first_kind);
+    int second_kind;
+    logic [7:0] count_before;
+    logic [7:0] count;
+    logic [31:0] mask;
+    string where;
+    longint tlast;
+    longint report;
+    longint done;
+    if (first_kind == KIND_DEAD) begin
+      second_kind = KIND_SATURATED;
+      where = $sformatf("with chain %0d queued dead and flagged saturated", QUEUED_CHAIN);
+    end else begin
+      second_kind = KIND_DEAD;
+      where = $sformatf("with chain %0d queued saturated and flagged dead", QUEUED_CHAIN);
+    end
+    copy_gram(SET_0, GRAM_QUEUED);
+    downdate_set(SET_0, SET_QUEUED, GRAM_QUEUED, QUEUED_FIRST);
+    downdate_set(SET_QUEUED, SET_QUEUED, GRAM_QUEUED, QUEUED_CHAIN);
+    set_names[SET_QUEUED] = $sformatf("set0 without chains %0d and %0d", QUEUED_FIRST, QUEUED_CHAIN);
+
+    // THR_CLIP 4, so six clipped samples flag a chain saturated
+    ring_write(REG_CONTROL, 8'h01);
+    write_thresholds(THR_DEAD, 12'd4);
+    ring_clocks(33);
+    ring_read(REG_FAULT_COUNT, count_before);
+    load_set(SET_0);
+    queue_symbols(1, 24, BINS, 100);
+    dead_chains = 32'(1) << QUEUED_FIRST;
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(first_kind);
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(-1);
+    queue_symbols(2, 24, BINS, 100);
+    flag_queued_chain(second_kind);
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(-1);
+    clipped_samples = 0;
+    queue_symbols(44, 96, BINS, 100);
+
+    flagged_downdate(KIND_DEAD, QUEUED_FIRST, DOWNDATE_LIMIT, tlast, report, done);
+    watch_ready(report, "from the first downdate until the swap");
+    expect_fault(first_kind, QUEUED_CHAIN, 2000, report);
+    ring_clocks(33);
+    ring_expect(REG_LAST_FAULT, {1'b0, 2'(first_kind), 5'(QUEUED_CHAIN)}, {"LAST_FAULT ", where});
+    ring_read(REG_FAULT_COUNT, count);
+    if (count !== count_before + 8'd2) begin
+      fail($sformatf("FAULT_COUNT %0d after two downdates from %0d, %s", count, count_before, where));
+    end
+    read_exclusion_mask(mask);
+    if (mask !== ((32'(1) << QUEUED_FIRST) | (32'(1) << QUEUED_CHAIN))) begin
+      fail($sformatf("exclusion mask %h %s", mask, where));
+    end
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    expect_swap(SET_QUEUED, done);
+    wait_output_drained(80000);
+    expect_no_reports(where);
+    if (current_set != SET_QUEUED) begin
+      fail($sformatf("%s not live %s", set_names[SET_QUEUED], where));
+    end
+  endtask
+
   task automatic run_faults();
     longint tlast;
     longint report;
     longint done;
     longint commit;
-    watchdog_cycles = 170000;
+    watchdog_cycles = 330000;
     read_model_sets();
     start_run(150.0);
 
@@ -510,6 +587,10 @@
     if (current_set != SET_2_DD0) begin
       fail("set2 without its strong chain not live");
     end
+
+    // a chain queued saturated and then found dead, and the reverse
+    queued_flag_case(KIND_SATURATED);
+    queued_flag_case(KIND_DEAD);
   endtask
 
   // ---------------------------------------------------------------------------
