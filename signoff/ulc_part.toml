@@ -65,8 +65,8 @@ reason = "scan flops are swapped in before placement and the chains are stitched
 # coverage points that no input in functional operation reaches
 [[coverage.exclude]]
 module = "ulc_part_combiner"
-text = ["if (total > $signed({2'b00, {(PSUM_BITS-1){1'b1}}})) begin", "end else if (total < $signed({2'b11, {(PSUM_BITS-1){1'b0}}})) begin"]
-reason = "a partition's rounded sum of eight 16-bit by 12-bit products stays within 2^22 - 2^10, so its sum with the upper partition's (or zero) stays within 2^23 - 2^11 and never reaches the 24-bit saturation"
+text = ["end else if (total < $signed({2'b11, {(PSUM_BITS-1){1'b0}}})) begin"]
+reason = "the most negative real part of one chain's product is 32767 x -2048 - (-32768) x (-2048) = -2^27 + 2^11 (the imaginary part's is -2^27 + 2^12). Eight chains give at least -2^30 + 2^14, which rounds by 8 bits to -2^22 + 2^6 a partition, so the sum of two partitions is at least -2^23 + 2^7 and never falls below the lower 24-bit limit of -2^23. The upper limit is reached, by weights of -32768 on samples of -2048 (run extremes)"
 
 [[coverage.exclude]]
 module = "ulc_part_downdate"

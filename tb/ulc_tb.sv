@@ -677,6 +677,7 @@ module ulc_tb;
     logic [31:0] low_power;
     logic [31:0] late_burst;
     logic [31:0] full_scale;
+    logic [31:0] most_negative;
     int clip_samples;
     bit model_stream;
   } symbol_command_t;
@@ -689,6 +690,7 @@ module ulc_tb;
   logic [31:0] weak_chains;
   logic [31:0] late_chains;
   logic [31:0] full_scale_chains;
+  logic [31:0] most_negative_chains;
   int clipped_samples;
   int weak_amplitude;
   int lane_gap_percent;
@@ -716,6 +718,9 @@ module ulc_tb;
     logic [11:0] q_part;
     if (command.model_stream) begin
       return model_stream[chain / 8][8 * subcarrier + chain % 8];
+    end
+    if (command.most_negative[chain]) begin
+      return {12'h800, 12'h800};
     end
     if (command.full_scale[chain]) begin
       // one sign on every chain of a subcarrier, so that the layers add up past full scale
@@ -818,6 +823,7 @@ module ulc_tb;
     command.low_power = weak_chains;
     command.late_burst = late_chains;
     command.full_scale = full_scale_chains;
+    command.most_negative = most_negative_chains;
     command.clip_samples = clipped_samples;
     command.model_stream = 0;
     for (int index = 0; index < count; index++) begin
@@ -838,6 +844,7 @@ module ulc_tb;
     command.low_power = '0;
     command.late_burst = '0;
     command.full_scale = '0;
+    command.most_negative = '0;
     command.clip_samples = 0;
     command.model_stream = 1;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1832,6 +1839,7 @@ module ulc_tb;
     weak_chains = '0;
     late_chains = '0;
     full_scale_chains = '0;
+    most_negative_chains = '0;
     clipped_samples = 0;
     weak_amplitude = 64;
     output_stall_valid = 0;

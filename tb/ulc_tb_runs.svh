@@ -1319,6 +1319,41 @@
     end
   endfunction
 
+  // Weights of -32768 in every field and samples of -2048 on every chain: each chain's imaginary product is
+  // 2^27, a partition's rounded sum 2^22, and the lower partitions' sum of two clamps at 2^23 - 1. Every output
+  // word is then real 0 and imaginary 32767 in each layer.
+  localparam int SET_CLAMP = 19;
+  localparam logic [127:0] CLAMP_WORD = {4{32'h7FFF_0000}};
+
+  task automatic full_scale_clamp();
+    logic [767:0] samples;
+    longint words;
+    for (int i = 0; i < WORDS; i++) begin
+      weight_sets[SET_CLAMP][i] = {8{16'h8000}};
+    end
+    for (int row = 0; row < GRAM_ROWS; row++) begin
+      gram_sets[SET_CLAMP][row] = {random64(), random64()};
+    end
+    set_names[SET_CLAMP] = "set of -32768 weights";
+    // the mask is cleared first, or the commit would remove the excluded chain again
+    ring_write(REG_CONTROL, 8'h01);
+    ring_clocks(33);
+    samples = {32{12'h800, 12'h800}};
+    if (expected_word(SET_CLAMP, 0, samples) !== CLAMP_WORD) begin
+      fail($sformatf("bench gives %h for the clamped sum, expected %h", expected_word(SET_CLAMP, 0, samples),
+                     CLAMP_WORD));
+    end
+    load_set(SET_CLAMP);
+    words = words_checked;
+    most_negative_chains = '1;
+    queue_symbols(2, 48, FULL_RATE, 0);
+    most_negative_chains = '0;
+    wait_output_drained(20000);
+    if (current_set != SET_CLAMP || words_checked - words != 2 * 48) begin
+      fail($sformatf("%0d words checked on the set of -32768 weights, expected %0d", words_checked - words, 2 * 48));
+    end
+  endtask
+
   // The bench's own downdate is held to the model's sets, one and two chains deep.
   function automatic void check_downdate(int from, int first, int second, int expected);
     copy_gram(from, GRAM_SCRATCH);
@@ -1404,6 +1439,9 @@
     if (current_set != SET_CORRECTED) begin
       fail("random set without its failed chain not live");
     end
+
+    // partial sums at full scale, clamped at the upper limit
+    full_scale_clamp();
   endtask
 
   // ---------------------------------------------------------------------------
