@@ -88,9 +88,10 @@
       "+test=faults",
       "+test=ring",
       "+test=resets",
-      "+test=reset_length",
+      "+test=reset_length +verilator+rand+reset+2 +verilator+seed+7",
       "+test=extremes",
-      "+test=arming"
+      "+test=arming",
+      "+test=handshakes +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "instance": "dut.u_part_nw"
   },

@@ -17,7 +17,7 @@ SIM_RUNS := \
   "+test=reset_length +verilator+rand+reset+2 +verilator+seed+7" \
   "+test=extremes" \
   "+test=arming" \
-  "+test=handshakes"
+  "+test=handshakes +verilator+rand+reset+2 +verilator+seed+7"
 SIM_CMAC4_RUNS := \
   "+test=workload" \
   "+test=backpressure +seed=1"
