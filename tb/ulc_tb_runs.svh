@@ -134,6 +134,8 @@
     longint report;
     longint done;
     int dead;
+    int first;
+    int last;
     real per_subcarrier;
     watchdog_cycles = 150000;
     read_model_sets();
@@ -172,7 +174,12 @@
     if (output_word_cycles.size() != CARRIER) begin
       fail($sformatf("%0d words measured in the full-rate symbol", output_word_cycles.size()));
     end else begin
-      per_subcarrier = real'(output_word_cycles[CARRIER - 100] - output_word_cycles[100]) / real'(CARRIER - 200);
+      // first words of two blocks, so that the window holds whole blocks
+      first = (100 + NUM_CMAC - 1) / NUM_CMAC * NUM_CMAC;
+      last = first + (CARRIER - 100 - first) / NUM_CMAC * NUM_CMAC;
+      per_subcarrier = real'(output_word_cycles[last] - output_word_cycles[first]) / real'(last - first);
+      note($sformatf("rate over %0d blocks, from word %0d to word %0d of the full-rate symbol", (last - first) / NUM_CMAC,
+                     first, last));
       $display("FIGURE subcarrier_cycles %0.3f", per_subcarrier);
     end
     $display("FIGURE cmacs %0d", NUM_CMAC);

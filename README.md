@@ -13,7 +13,7 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Combining rate | clocks a subcarrier times `NUM_CMAC` at most 32.05 | 10.664 x 3 = 31.99 | r14 |
+| Combining rate | clocks a subcarrier times `NUM_CMAC` at most 32.05 | 10.667 x 3 = 32.00, measured over whole blocks | testbench, workload run |
 | Combining MACs a partition | 3 or 4, the count nearest 28,000 cells | 3 | r01 |
 | Downdate time | fault flag to `fault_done` within 24,000 clocks, the second of two chains flagged together within the stated 43,224 | 19,936, and 39,870 for the second | r14 |
 | Coverage | 90% of lines and branches | top 99.75% and 99.50%, partition 100% and 100% | r15b, r18a |
