@@ -558,7 +558,7 @@ module ulc_tb;
   bit core_checks_on;
   bit ring_checks_on;
   int core_reset_clocks;
-  int ring_reset_clocks;
+  int ring_reset_edges;
   longint core_release_cycle;
   longint ring_release_cycle;
   int core_resets;
@@ -569,14 +569,6 @@ module ulc_tb;
       core_reset_clocks <= core_reset_clocks + 1;
     end else begin
       core_reset_clocks <= 0;
-    end
-  end
-
-  always @(posedge ring_sample_clk) begin
-    if (!ring_rst_n) begin
-      ring_reset_clocks <= ring_reset_clocks + 1;
-    end else begin
-      ring_reset_clocks <= 0;
     end
   end
 
@@ -600,9 +592,17 @@ module ulc_tb;
     end
   end
 
-  always @(posedge ring_sample_clk) begin
-    if (ring_reset_clocks >= 4 && ring_out_valid !== 1'b0) begin
-      fail($sformatf("ring_out_valid high %0d ring clocks into a ring reset", ring_reset_clocks));
+  // ring_out_valid as the next node takes it, 10 ps before each ring_clk edge, so that a ring reset that
+  // falls anywhere in a ring cycle is judged from the first edge after it
+  always @(posedge ring_bench_clk) begin
+    #1.24;
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+      if (ring_resets != 0 && ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid high at ring_clk edge %0d of a ring reset", ring_reset_edges));
+      end
+    end else begin
+      ring_reset_edges = 0;
     end
   end
 
@@ -677,6 +677,8 @@ module ulc_tb;
     logic [31:0] low_power;
     logic [31:0] late_burst;
     logic [31:0] full_scale;
+    logic [31:0] most_negative;
+    int clip_samples;
     bit model_stream;
   } symbol_command_t;
 
@@ -688,6 +690,8 @@ module ulc_tb;
   logic [31:0] weak_chains;
   logic [31:0] late_chains;
   logic [31:0] full_scale_chains;
+  logic [31:0] most_negative_chains;
+  int clipped_samples;
   int weak_amplitude;
   int lane_gap_percent;
   longint lane_samples_sent;
@@ -715,6 +719,9 @@ module ulc_tb;
     if (command.model_stream) begin
       return model_stream[chain / 8][8 * subcarrier + chain % 8];
     end
+    if (command.most_negative[chain]) begin
+      return {12'h800, 12'h800};
+    end
     if (command.full_scale[chain]) begin
       // one sign on every chain of a subcarrier, so that the layers add up past full scale
       i_part = (subcarrier * 7) % 5 < 2 ? 12'h800 : 12'h7FF;
@@ -729,6 +736,10 @@ module ulc_tb;
     end else if (command.low_power[chain]) begin
       i_part = random_below(2) != 0 ? 12'(weak_amplitude) : 12'(-weak_amplitude);
       q_part = random_below(2) != 0 ? 12'(weak_amplitude) : 12'(-weak_amplitude);
+    end else if (command.clipped[chain] && command.clip_samples != 0) begin
+      // I at full scale in the first clip_samples subcarriers only
+      i_part = subcarrier < command.clip_samples ? 12'h7FF : normal_component();
+      q_part = normal_component();
     end else if (command.clipped[chain] && random_below(2) != 0) begin
       i_part = random_below(2) != 0 ? 12'h7FF : 12'h800;
       q_part = normal_component();
@@ -812,6 +823,8 @@ module ulc_tb;
     command.low_power = weak_chains;
     command.late_burst = late_chains;
     command.full_scale = full_scale_chains;
+    command.most_negative = most_negative_chains;
+    command.clip_samples = clipped_samples;
     command.model_stream = 0;
     for (int index = 0; index < count; index++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -831,6 +844,8 @@ module ulc_tb;
     command.low_power = '0;
     command.late_burst = '0;
     command.full_scale = '0;
+    command.most_negative = '0;
+    command.clip_samples = 0;
     command.model_stream = 1;
     for (int lane = 0; lane < 4; lane++) begin
       lane_commands[lane].push_back(command);
@@ -1799,7 +1814,7 @@ module ulc_tb;
     core_checks_on = 0;
     ring_checks_on = 0;
     core_reset_clocks = 0;
-    ring_reset_clocks = 0;
+    ring_reset_edges = 0;
     core_resets = 0;
     ring_resets = 0;
     joined_subcarriers = 0;
@@ -1824,6 +1839,8 @@ module ulc_tb;
     weak_chains = '0;
     late_chains = '0;
     full_scale_chains = '0;
+    most_negative_chains = '0;
+    clipped_samples = 0;
     weak_amplitude = 64;
     output_stall_valid = 0;
     output_symbol_open = 0;

@@ -134,6 +134,8 @@
     longint report;
     longint done;
     int dead;
+    int first;
+    int last;
     real per_subcarrier;
     watchdog_cycles = 150000;
     read_model_sets();
@@ -172,7 +174,12 @@
     if (output_word_cycles.size() != CARRIER) begin
       fail($sformatf("%0d words measured in the full-rate symbol", output_word_cycles.size()));
     end else begin
-      per_subcarrier = real'(output_word_cycles[CARRIER - 100] - output_word_cycles[100]) / real'(CARRIER - 200);
+      // first words of two blocks, so that the window holds whole blocks
+      first = (100 + NUM_CMAC - 1) / NUM_CMAC * NUM_CMAC;
+      last = first + (CARRIER - 100 - first) / NUM_CMAC * NUM_CMAC;
+      per_subcarrier = real'(output_word_cycles[last] - output_word_cycles[first]) / real'(last - first);
+      note($sformatf("rate over %0d blocks, from word %0d to word %0d of the full-rate symbol", (last - first) / NUM_CMAC,
+                     first, last));
       $display("FIGURE subcarrier_cycles %0.3f", per_subcarrier);
     end
     $display("FIGURE cmacs %0d", NUM_CMAC);
@@ -409,12 +416,89 @@
   // ---------------------------------------------------------------------------
   // faults
 
+  // A chain flagged again while it waits in the queue keeps the kind it was queued with. Chain 3 is dead at
+  // the tlast of symbol s and its downdate starts. Chain 20 is flagged at the tlast of s + 1 and waits
+  // behind it, and is flagged the other way at the tlast of s + 4. Symbols are 24 subcarriers long.
+  localparam int SET_QUEUED = 17;
+  localparam int GRAM_QUEUED = 18;
+  localparam int QUEUED_FIRST = 3;
+  localparam int QUEUED_CHAIN = 20;
+  localparam int QUEUED_CLIPS = 6;
+
+  function automatic void flag_queued_chain(int kind);
+    dead_chains = kind == KIND_DEAD ? 32'(1) << QUEUED_CHAIN : '0;
+    clipped_chains = kind == KIND_SATURATED ? 32'(1) << QUEUED_CHAIN : '0;
+    clipped_samples = QUEUED_CLIPS;
+  endfunction
+
+  task automatic queued_flag_case(int first_kind);
+    int second_kind;
+    logic [7:0] count_before;
+    logic [7:0] count;
+    logic [31:0] mask;
+    string where;
+    longint tlast;
+    longint report;
+    longint done;
+    if (first_kind == KIND_DEAD) begin
+      second_kind = KIND_SATURATED;
+      where = $sformatf("with chain %0d queued dead and flagged saturated", QUEUED_CHAIN);
+    end else begin
+      second_kind = KIND_DEAD;
+      where = $sformatf("with chain %0d queued saturated and flagged dead", QUEUED_CHAIN);
+    end
+    copy_gram(SET_0, GRAM_QUEUED);
+    downdate_set(SET_0, SET_QUEUED, GRAM_QUEUED, QUEUED_FIRST);
+    downdate_set(SET_QUEUED, SET_QUEUED, GRAM_QUEUED, QUEUED_CHAIN);
+    set_names[SET_QUEUED] = $sformatf("set0 without chains %0d and %0d", QUEUED_FIRST, QUEUED_CHAIN);
+
+    // THR_CLIP 4, so six clipped samples flag a chain saturated
+    ring_write(REG_CONTROL, 8'h01);
+    write_thresholds(THR_DEAD, 12'd4);
+    ring_clocks(33);
+    ring_read(REG_FAULT_COUNT, count_before);
+    load_set(SET_0);
+    queue_symbols(1, 24, BINS, 100);
+    dead_chains = 32'(1) << QUEUED_FIRST;
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(first_kind);
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(-1);
+    queue_symbols(2, 24, BINS, 100);
+    flag_queued_chain(second_kind);
+    queue_symbols(1, 24, BINS, 100);
+    flag_queued_chain(-1);
+    clipped_samples = 0;
+    queue_symbols(44, 96, BINS, 100);
+
+    flagged_downdate(KIND_DEAD, QUEUED_FIRST, DOWNDATE_LIMIT, tlast, report, done);
+    watch_ready(report, "from the first downdate until the swap");
+    expect_fault(first_kind, QUEUED_CHAIN, 2000, report);
+    ring_clocks(33);
+    ring_expect(REG_LAST_FAULT, {1'b0, 2'(first_kind), 5'(QUEUED_CHAIN)}, {"LAST_FAULT ", where});
+    ring_read(REG_FAULT_COUNT, count);
+    if (count !== count_before + 8'd2) begin
+      fail($sformatf("FAULT_COUNT %0d after two downdates from %0d, %s", count, count_before, where));
+    end
+    read_exclusion_mask(mask);
+    if (mask !== ((32'(1) << QUEUED_FIRST) | (32'(1) << QUEUED_CHAIN))) begin
+      fail($sformatf("exclusion mask %h %s", mask, where));
+    end
+    expect_done(DOWNDATE_LIMIT + 6000, done);
+    expect_swap(SET_QUEUED, done);
+    wait_output_drained(80000);
+    expect_no_reports(where);
+    if (current_set != SET_QUEUED) begin
+      fail($sformatf("%s not live %s", set_names[SET_QUEUED], where));
+    end
+  endtask
+
   task automatic run_faults();
     longint tlast;
     longint report;
     longint done;
     longint commit;
-    watchdog_cycles = 170000;
+    watchdog_cycles = 330000;
     read_model_sets();
     start_run(150.0);
 
@@ -510,10 +594,96 @@
     if (current_set != SET_2_DD0) begin
       fail("set2 without its strong chain not live");
     end
+
+    // a chain queued saturated and then found dead, and the reverse
+    queued_flag_case(KIND_SATURATED);
+    queued_flag_case(KIND_DEAD);
   endtask
 
   // ---------------------------------------------------------------------------
   // register ring
+
+  // A ring reset falls at a random point of a ring cycle and of the frame stream, while hop-0 reads of an
+  // unlisted address come back as responses with one idle clock between them.
+  localparam logic [6:0] STREAM_ADDR = 7'h0B;
+  localparam int PHASE_TRIALS = 96;
+
+  bit ring_stream_on;
+  bit ring_stream_busy;
+
+  task automatic ring_stream();
+    ring_stream_busy = 1;
+    while (ring_stream_on) begin
+      ring_send(8'h00, {1'b0, STREAM_ADDR}, 8'h00);
+    end
+    ring_stream_busy = 0;
+  endtask
+
+  function automatic int stream_frames(string where);
+    int count;
+    count = 0;
+    while (ring_received.size() != 0) begin
+      frame_t frame;
+      frame = ring_received.pop_front();
+      if (frame !== {8'h80, 1'b0, STREAM_ADDR, 8'h00}) begin
+        fail($sformatf("ring response %h %s", frame, where));
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // The fall lands 0.03 ns + k x 0.1 ns after a ring_bench_clk edge, never on an edge of the bench's clocks
+  // or on the ring_out_valid check 10 ps before ring_clk rises.
+  task automatic ring_reset_phase(int trial, output bit leaving);
+    int position;
+    int step;
+    int served;
+    int failed;
+    position = random_below(8);
+    step = random_below(98);
+    failed = errors;
+    ring_stream_on = 1;
+    fork
+      ring_stream();
+    join_none
+    ring_clocks(6 + position);
+    #(0.03 + 0.1 * step);
+    void'(stream_frames("before a ring reset"));
+    leaving = ring_out_valid === 1'b1;
+    ring_checks_on = 0;
+    ring_rst_n = 1'b0;
+    repeat (10) @(negedge ring_bench_clk);
+    ring_reset_release();
+    ring_clocks(20);
+    ring_stream_on = 0;
+    wait (!ring_stream_busy);
+    ring_clocks(12);
+    served = stream_frames("after a ring reset");
+    // frames that start more than 8 ring clocks after the release must be served
+    if (served < 2) begin
+      fail($sformatf("%0d responses in the 20 ring clocks after a ring reset", served));
+    end
+    if (errors != failed) begin
+      note($sformatf("trial %0d: ring_rst_n fell %0.2f ns after ring_bench_clk rose, %0d ring clocks into the stream, ring_out_valid %b",
+                     trial, 0.03 + 0.1 * step, 6 + position, leaving));
+    end
+  endtask
+
+  task automatic ring_reset_phases();
+    int leaving_count;
+    leaving_count = 0;
+    for (int trial = 0; trial < PHASE_TRIALS; trial++) begin
+      bit leaving;
+      ring_reset_phase(trial, leaving);
+      leaving_count += leaving ? 1 : 0;
+    end
+    note($sformatf("%0d ring resets at random phases, %0d with a response leaving as ring_rst_n fell", PHASE_TRIALS,
+                   leaving_count));
+    if (leaving_count == 0) begin
+      fail("no ring reset fell while a response was leaving");
+    end
+  endtask
 
   task automatic run_ring();
     logic [7:0] value;
@@ -525,7 +695,7 @@
     frame_t sent [$];
     logic [6:0] unused [7] = '{7'h02, 7'h03, 7'h0A, 7'h0B, 7'h14, 7'h40, 7'h7F};
     logic [6:0] read_only [6] = '{REG_ID, REG_VERSION, REG_EXCL_MASK, REG_STATUS, REG_FAULT_COUNT, REG_LAST_FAULT};
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
     read_model_sets();
     start_run(150.0);
 
@@ -652,6 +822,9 @@
       ring_received.delete();
     end
     ring_expect(REG_THR_POWER, 8'h11, "THR_POWER after cut frames");
+
+    // ring resets at random phases while responses leave
+    ring_reset_phases();
 
     // during a core reset the ring is served, core values read as reset values and thresholds are kept
     core_reset_assert();
@@ -1153,6 +1326,41 @@
     end
   endfunction
 
+  // Weights of -32768 in every field and samples of -2048 on every chain: each chain's imaginary product is
+  // 2^27, a partition's rounded sum 2^22, and the lower partitions' sum of two clamps at 2^23 - 1. Every output
+  // word is then real 0 and imaginary 32767 in each layer.
+  localparam int SET_CLAMP = 19;
+  localparam logic [127:0] CLAMP_WORD = {4{32'h7FFF_0000}};
+
+  task automatic full_scale_clamp();
+    logic [767:0] samples;
+    longint words;
+    for (int i = 0; i < WORDS; i++) begin
+      weight_sets[SET_CLAMP][i] = {8{16'h8000}};
+    end
+    for (int row = 0; row < GRAM_ROWS; row++) begin
+      gram_sets[SET_CLAMP][row] = {random64(), random64()};
+    end
+    set_names[SET_CLAMP] = "set of -32768 weights";
+    // the mask is cleared first, or the commit would remove the excluded chain again
+    ring_write(REG_CONTROL, 8'h01);
+    ring_clocks(33);
+    samples = {32{12'h800, 12'h800}};
+    if (expected_word(SET_CLAMP, 0, samples) !== CLAMP_WORD) begin
+      fail($sformatf("bench gives %h for the clamped sum, expected %h", expected_word(SET_CLAMP, 0, samples),
+                     CLAMP_WORD));
+    end
+    load_set(SET_CLAMP);
+    words = words_checked;
+    most_negative_chains = '1;
+    queue_symbols(2, 48, FULL_RATE, 0);
+    most_negative_chains = '0;
+    wait_output_drained(20000);
+    if (current_set != SET_CLAMP || words_checked - words != 2 * 48) begin
+      fail($sformatf("%0d words checked on the set of -32768 weights, expected %0d", words_checked - words, 2 * 48));
+    end
+  endtask
+
   // The bench's own downdate is held to the model's sets, one and two chains deep.
   function automatic void check_downdate(int from, int first, int second, int expected);
     copy_gram(from, GRAM_SCRATCH);
@@ -1238,6 +1446,9 @@
     if (current_set != SET_CORRECTED) begin
       fail("random set without its failed chain not live");
     end
+
+    // partial sums at full scale, clamped at the upper limit
+    full_scale_clamp();
   endtask
 
   // ---------------------------------------------------------------------------
