@@ -140,7 +140,7 @@ Scan and test modes
 There are 21 chains. No chain mixes clocks, so there are no lockup latches, and synchronizer flops stay out of
 the chains. The kit's scan flop has only an inverted output, so every stage inverts and a bit leaves a chain of
 n flops inverted when n is odd. Chain 4p + k is chain k of partition p (0 nw, 1 sw, 2 ne, 3 se). The lengths are
-those of the routed netlists of run r14, and the longest chain sets 2,758 shift cycles.
+those of the placed netlists of runs r20a and r20b, and the longest chain sets 2,760 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -158,18 +158,19 @@ those of the routed netlists of run r14, and the longest chain sets 2,758 shift 
      - no
    * - 16 to 19
      - spine core logic
-     - 2,758 (19: 2,756)
+     - 2,760
      - ``clk``
      - no
    * - 20
      - ring node and registers
-     - 253
+     - 250
      - ``ring_clk``
-     - yes
+     - no
 
 ``make scan-shift`` shifted a random pattern through all 21 chains of the top with its four partition netlists
-linked in, 2,958 cycles with no mismatch (run r14). Eight port handshake flags are cleared asynchronously by the
-core reset, have no scan flop and stay out of the chains. Capture is not constrained as a mode of its own, and
+linked in, 2,958 cycles with no mismatch (run r14, with the chain lengths of that run). Eleven port flags have
+no scan flop and stay out of the chains: eight cleared asynchronously by the core reset, and ``ring_out_valid``
+with its two count bits, cleared asynchronously by the ring reset. Capture is not constrained as a mode of its own, and
 there is no test compression.
 
 Power

@@ -411,8 +411,10 @@ Resets
 
 ``rst_n`` resets the core clock domain and ``ring_rst_n`` the register ring. Each is asserted asynchronously
 and released through a two-stage reset synchronizer. Below that, every flip-flop takes a synchronous reset
-from a short pipeline (two stages in the spine, one more at the partition pins). All but the synchronizer
-flops can then be scan flops. ASAP7 has no scan flop with an asynchronous reset.
+from a short pipeline (two stages in the spine, one more at the partition pins). The exceptions are the
+port flags that a handshake or a frame depends on. They clear asynchronously from the synchronizer, so that
+they are low from the moment the reset pin falls. All other flops outside the synchronizers can be scan
+flops. ASAP7 has no scan flop with an asynchronous reset.
 
 A core reset alone clears the datapath, the lane FIFOs and join, the detectors, the fault queue and
 exclusion mask, the session state, the swap and copy-select state, and the core half of the ring crossing. It
@@ -500,9 +502,10 @@ them. The spine's flops are sorted by the clock port that their clock pin reache
 gates. Those on ``clk`` are cut into four vertical bands, and each band is walked south along its western
 half and back north along its eastern half, so both ends of a chain stay near the scan ports on the north
 edge. The flops on ``ring_clk`` form chain 20 in the same way. The kit's scan flop has only an inverted
-output, so every stage inverts. Eight port flags (the four lanes' ``tready``, ``ld_ready``, ``out_tvalid``,
-``fault_valid`` and ``fault_done``) are cleared asynchronously by the core reset, have no scan twin and stay
-out of the chains. The placed netlists give the lengths below.
+output, so every stage inverts. Eleven port flags have no scan twin and stay out of the chains: the four
+lanes' ``tready``, ``ld_ready``, ``out_tvalid``, ``fault_valid`` and ``fault_done``, cleared asynchronously by
+the core reset, and the ring node's ``ring_out_valid`` with its two-bit count of bytes still to leave, cleared
+asynchronously by the ring reset. The placed netlists give the lengths below.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +518,10 @@ out of the chains. The placed netlists give the lengths below.
      - 1,890
      - ``clk``
    * - 16 to 19, the spine
-     - 2,756 to 2,758
+     - 2,760
      - ``clk``
    * - 20, the ring
-     - 253
+     - 250
      - ``ring_clk``
 
 ``make scan-shift`` checks every chain on the routed netlists, the top with the partition netlist linked into
@@ -621,6 +624,16 @@ Changes after the freeze:
        the guard's end the beat opened a session in the clock the downdate became wanted, and the downdate
        aborted it (kind 2, ``STATUS`` bit 0), where the interface lets it wait and abort nothing. The arming
        run's guard case failed on a785d10 and passes now.
+   * - dbc7b1f
+     - ``ring_out_valid`` and the count of the frame's bytes still to leave clear asynchronously from the ring
+       reset synchronizer, as the core's port flags do from the core's. A flag on a chain that is already
+       queued leaves the kind it was queued with (Shishi-ULC interface, sections During a reset and Where
+       requests meet).
+     - Two failing cases. ``ring_out_valid`` stayed high for up to three ring clocks after ``ring_rst_n`` fell,
+       since the synchronous ring reset reaches the node two ring clocks behind the synchronizer, so a frame
+       left a node in reset. A chain queued as saturated and then flagged dead while queued was reported
+       dead. The ring run's resets at random phases and the faults run's chain flagged again while queued fail on
+       the RTL before this change.
 
 The first change adds 107.8 um2 to the spine (9,532.2 um2). The die outline below stays as fixed at the freeze,
 and the spine's starting utilization rises from 56.0% to 56.6%, within the floorplan check's 1.5 points. The
