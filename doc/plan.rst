@@ -1135,6 +1135,10 @@ misses with their figures stand in ``signoff/pending``, and the runs table lists
 Function and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- The testbench's general check that the ports are quiet in a core reset starts at the sixteenth clock. Only
+  the handshakes run checks the readies from the clock in which ``rst_n`` falls, and ``out_tvalid``,
+  ``fault_valid`` and ``fault_done`` are not checked that early. A ring reset that falls within 10 ps before a
+  ring edge is judged from the next edge, and the ring run's random phases avoid that window.
 - At three MACs the block takes a subcarrier every 10.67 clocks, slower than a realistic lane (9 clocks). The
   lanes are held back during a symbol and catch up in its cyclic prefix, so the FFT side must tolerate that.
 - Both levels are about twice their first cell estimates of 28,000 and 17,000 (run r01). The planned sizes were
@@ -1187,6 +1191,11 @@ Function and verification
 Flow and tools
 ~~~~~~~~~~~~~~
 
+- The partition's route stage does not reproduce its routing from synthesis. Built again with the flow that
+  made r18a, at the same thread count and with the same synthesized area, it ended with 39 router violations in one window by the east edge, where
+  r18a's route ended clean, and the final stage has no routing repair of its own (run r20a).
+- The testbench is compiled in about 21 minutes, nearly all of it one generated file, and sign-off's bench
+  runs take 47 s against the 40 s that keeps gatesim and mutants short.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (OpenROAD issue 11471). Every stage
   therefore writes its layout before it extracts, and the ECO stage reads its parasitics from a session of
   their own.

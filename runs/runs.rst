@@ -419,3 +419,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      - 9,765
      - r19_closure
+   * - r20a
+     - ulc_part, flow of ed7a444 (as r18a's) from synthesis (eight threads); sign-off at be50dbb
+     - synthesis to the final stage; whole recorded sign-off run: SIGNOFF FAIL, 25 passed, routing, drc and lvs failed in one window by the east edge
+     - +17.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 2 gcells
+     - 39 (router)
+     - 9,118
+     - r20_ring_reset
+   * - r20b
+     - ulc_top, RTL of dbc7b1f, flow of aa8b044, on r20a's abstract (eight threads)
+     - synthesis to the final stage; sign-off pre-check: slack passed, electrical failed on one input buffer's slew; not a run of record
+     - +8.4 (flow extraction)
+     - 0
+     - +2.1 at FF (flow extraction)
+     - 0
+     - 0 (router)
+     -
+     - r20_ring_reset

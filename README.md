@@ -5,7 +5,7 @@ chains of one 100 MHz carrier into four MIMO layers, one subcarrier at a time, a
 rank-one downdate when a chain fails. It is built in ASAP7 at 1,105.92 MHz as a spine (`ulc_top`) around four
 copies of one hardened partition (`ulc_part`), with 22 SRAMs on a 355.32 x 370.44 um die.
 
-<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r19b: four partitions around the spine">
+<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r20b: four partitions around the spine">
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`, `doc/integration.rst`.
 
@@ -40,37 +40,38 @@ power and drop rest on typical-only SRAM views (the top's also on the partition'
 
 ## Status
 
-Figures come from the partition's run r18a (`SIGNOFF PASS`, 28 checks passed, at commit 0b288d4; record
-`runs/r18_closure.rst`) and the top's run r19b (flow of commit aa8b044 on r18a's abstract and GDS; record
-`runs/r19_closure.rst`, table in `runs/runs.rst`). r19b's whole recorded sign-off run was started at commit
-a4d870d and had not finished at this commit: 23 checks passed, `ir` open on its 'tool:' row, and drc, rtl and
-mutants still running when the session ended, which stopped it: there is no verdict yet, the run is to be made
-again, and `runs/signoff.csv` holds r18a's recorded figures. Flat
-timing, the project's checks, the scan shift simulation, the co-simulation and the hand-off views
-(`runs/views.rst`) ran on r18a and r19b. `make sim` last passed all twelve runs at commit 504526c, whose RTL
-this commit keeps; sign-off's bench check passed 15 of 15 in r19b's run.
+The RTL of this commit holds the ring reset and queued-kind change of commit dbc7b1f (`doc/plan.rst`, section
+RTL freeze). `make sim` passed all twelve runs at commit 77a11c4 (48.1 s), and sign-off's bench check passed
+16 of 16 on this RTL, where it fails three runs on the RTL before the change (record `runs/r20_ring_reset.rst`).
+
+Both levels were built again from synthesis with that RTL: the partition as r20a and the top on its abstract as
+r20b (table in `runs/runs.rst`). r20a's recorded sign-off run (started at commit be50dbb, figures in
+`runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed, and routing, drc and lvs failed on the router's 39
+violations, all in one window by the partition's east edge. r20b routed clean and passed slack at a sign-off
+pre-check, and failed electrical on one input buffer. No whole sign-off run has been made on r20b, so neither
+level is signed off at this commit. The timing figures in the table above still name r18a and r19b, the last
+runs whose sign-off checks passed them, on the RTL before the change.
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
   `doc/plan.rst`, section RTL freeze, reviewed in `doc/design_review.rst`, rows P1 to P3).
-- Both levels' timing at sign-off: partition setup +23.4 ps, hold +23.3/+11.1 ps at SS/FF (r18a); top setup
-  +16.6 ps, hold +3.7 ps at FF, port window and clock-pin slew met (r19b).
-- Flat timing's setup and hold across both levels in both modes, with both partition orientations: setup
-  +16.6 ps at SS, hold +13.2 ps at SS and +3.7 ps at FF; tap spread 4.3 ps.
-- The top's electrical, clocks, routing, LVS, equiv, gatesim and coverage checks (r19b), and the partition's
-  whole run (r18a).
-- The co-simulation of the top's RTL against r19b's netlist (its selftest, failing on a copy with one downdate
-  register inverted, last ran on r14b's netlist); the scan shift simulation of both final netlists.
-- Hand-off views by `make views` from r18a and r19b, with a plain SDC per level, mode and corner that times
-  within 0.001 ps of the project's constraints.
+- The ring reset and queued-kind faults, each with a testbench check seen to fail on the RTL before the
+  change (ring run, commit bdbe246; faults run, commit 381caad).
+- The partial sum's upper clamp reached by the extremes run and no longer excluded from coverage (r20a's
+  coverage check passed); the handshakes run in sign-off's and CI's run list.
+- On r20a: slack (setup +17.4 ps, hold +10.4 ps), bench, coverage, mutants, gatesim, equiv, rtl, clocks and
+  electrical at sign-off.
 
 Open, each a row of `signoff/pending` where it is sign-off's:
-- The top's verdict: r19b's DRC, RTL check, mutants and levels had not reported at this commit.
-- `flat_timing`: flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS. The latest
-  spine registers stand over 40 um from their clock leaf behind a buffer of their own, under the core tap's
-  group chain; the early tap is 30 ps ahead by design; the partition's own registers spread over 80.5 ps.
+- r20a's 39 router violations (`ulc_part:routing`, `ulc_part:drc`, `ulc_part:lvs`). r18a's route of the
+  same netlist ended clean; a routing-only ECO on r20a was tried and had not finished at this commit.
+- r20b's `scan_in[2]` input buffer at 324.4 ps against the 320 ps slew limit (`ulc_top:electrical`), and
+  the top's whole sign-off run, flat timing, views, scan shift and co-simulation on the rebuilt levels.
+- `flat_timing`: flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS (r18a with
+  r19b). r20b's tree put the spine's core tap at 556.6 ps against its 472.7 ps target, so the rebuilt levels
+  are expected to miss by more.
 - The 'tool:' rows `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in (the co-simulation;
-  `make checks-ir`: 2.25% and 2.56% of 3% on r14, not yet run on r19b, whose run's report it reads).
+  `make checks-ir`: 2.25% and 2.56% of 3% on r14).
 - No release yet: `make signoff` has not been run from a clean checkout.
 
 Known weaknesses are in `doc/plan.rst`, section Known weaknesses.
