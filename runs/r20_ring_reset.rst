@@ -96,9 +96,9 @@ insertion reports the eleven port flags without a scan twin, chain 20 at 250 flo
 
 The core tap of the spine's tree came out at 556.6 ps against its 472.7 ps target (r19b 507.3 ps), with the
 spine's core registers from 524.4 to 591.3 ps at SS after routing. A sign-off pre-check
-(``--only slack,clocks,electrical,routing,levels``) passed slack (48 of 48) and failed electrical on one pin,
-``input273/Y`` at 324.4 ps against 320 ps at SS, the input buffer of ``scan_in[2]``. The clocks, routing and
-levels checks had not reported at this record's commit. The top's GDS holds r20a's layout, so its LVS and
+(``--only slack,clocks,electrical,routing,levels``) passed slack (48 of 48: setup +8.4 ps, hold +2.1 ps),
+clocks (16 of 16) and routing (6 of 6). It failed electrical on one pin, ``input273/Y`` at 324.4 ps against
+320 ps at SS, the input buffer of ``scan_in[2]``, and levels, since r20a's run failed. The top's GDS holds r20a's layout, so its LVS and
 DRC would fail on the same window. No whole sign-off run, flat timing, views, scan shift or co-simulation ran
 on r20a and r20b. The layout pictures ``runs/ulc_part_route.png`` and ``runs/ulc_top_route.png`` are now
 those of r20a's and r20b's final stages (written by ``flow/image.tcl``).

@@ -431,10 +431,10 @@ routing on. Area is standard-cell area without SRAMs.
      - r20_ring_reset
    * - r20b
      - ulc_top, RTL of dbc7b1f, flow of aa8b044, on r20a's abstract (eight threads)
-     - synthesis to the final stage; sign-off pre-check: slack passed, electrical failed on one input buffer's slew; not a run of record
-     - +8.4 (flow extraction)
+     - synthesis to the final stage; sign-off pre-check: slack, clocks and routing passed, electrical failed on one input buffer's slew and levels on r20a's verdict; not a run of record
+     - +8.4 (sign-off pre-check)
      - 0
-     - +2.1 at FF (flow extraction)
+     - +2.1 at FF (sign-off pre-check)
      - 0
      - 0 (router)
      -
