@@ -87,12 +87,94 @@ if {$global_mode eq "incremental"} {
 }
 # Buffer removal stays off: merging a removed buffer's two nets needs global routes for both, and the
 # routed top's nets have only their wires (GRT-0703 in the first pass).
-# ECO_STEPS names the repairs, in this order: design (slew and capacitance), setup, hold.
+# ECO_STEPS names the steps, in this order: spread (cells apart in a crowded window), drivers (stronger
+# drivers for pins over the slew limit on the routed wires), design (slew and capacitance), setup, hold.
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {design setup hold}}]
 foreach step $steps {
-  if {$step ni {design setup hold}} { error "eco: unknown step $step in ECO_STEPS" }
+  if {$step ni {spread drivers design setup hold}} { error "eco: unknown step $step in ECO_STEPS" }
 }
 puts "eco: steps $steps"
+# Spread: ECO_SPREAD lists windows as {x0 y0 x1 y1 pattern sites} (um, a glob on cell names, sites of
+# padding on each side). Placed logic cells in a window whose names match get the padding, and the
+# legalization below moves them apart, into the free sites around, while every other cell keeps its place.
+# Registers, clock cells (a pin on a clock net) and fixed cells are left alone. The padding is taken off
+# once the cells are legal, so it binds only this stage.
+set spread_cells {}
+if {"spread" in $steps} {
+  if {![info exists ::env(ECO_SPREAD)] || [llength $::env(ECO_SPREAD)] == 0} { error "eco: step spread without ECO_SPREAD" }
+  foreach window $::env(ECO_SPREAD) {
+    if {[llength $window] != 6} { error "eco: ECO_SPREAD window '$window' is not {x0 y0 x1 y1 pattern sites}" }
+    lassign $window x0 y0 x1 y1 pattern sites
+    set padded {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[[$inst getMaster] isSequential] || ![string match $pattern [$inst getName]]} continue
+      set box [$inst getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      lappend padded $inst
+      dict set spread_cells [$inst getName] $sites
+    }
+    puts "eco: spread window $x0 $y0 $x1 $y1, $pattern: [llength $padded] cells padded by $sites sites"
+  }
+  dict for {name sites} $spread_cells {
+    dpl::set_padding_inst [$block findInst $name] $sites $sites
+  }
+}
+# Drivers: repair_design below judges slew on placement estimates, which can read a routed net under its
+# limit while the extracted wires put it over (the top's scan_in[2] input buffer in run r20b: 324 ps against
+# 320 at SS on the extracted wires, left alone at every repair). Each buffer or inverter that drives a pin
+# over the slew limit on the extracted parasitics is resized to the smallest flavour-mate with at least twice
+# its drive; legalization and routing then treat it as any resized cell.
+proc stronger_master {master_name} {
+  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> kind drive suffix flavour]} { return {} }
+  set best {}
+  set best_drive 0
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach master [$candidate getMasters] {
+      if {![regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other]} continue
+      if {$other < 2 * $drive} continue
+      if {$best eq {} || $other < $best_drive} { set best [$master getName]; set best_drive $other }
+    }
+  }
+  return $best
+}
+if {"drivers" in $steps} {
+  set handle [open $reports/6_eco.before.electrical.rpt]
+  set section {}
+  set resized {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section ne "slew" || ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    # the report prints names without the escapes that the database keeps before brackets
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no cell for pin $pin_name in the slew report" }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $resized [$driver getName]]} continue
+      set master [stronger_master [[$driver getMaster] getName]]
+      if {$master eq {}} { puts "eco: driver [$driver getName] of $pin_name ([[$driver getMaster] getName]) is no buffer or inverter, left to repair_design"; continue }
+      puts "eco: driver [$driver getName] of $pin_name, [[$driver getMaster] getName] to $master"
+      replace_cell [$driver getName] $master
+      dict set resized [$driver getName] $master
+    }
+  }
+  close $handle
+  puts "eco: [dict size $resized] drivers resized for the slew limit"
+  report_corner_slack $reports/6_eco.after_drivers.rpt
+}
 if {"design" in $steps} {
   set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
   repair_design -slew_margin $margin -cap_margin $margin
@@ -116,12 +198,19 @@ set repaired [cell_states]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || [dict exists $spread_cells $name]} continue
   if {[lrange [dict get $before $name] 0 1] ne [lrange [dict get $repaired $name] 0 1]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+if {[dict size $spread_cells]} {
+  detailed_placement -max_displacement {20 10}
+  dict for {name sites} $spread_cells {
+    dpl::set_padding_inst [$block findInst $name] 0 0
+  }
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

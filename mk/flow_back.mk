@@ -106,12 +106,14 @@ PART_ECO_SLEW_MARGIN := 10
 PART_ECO_HOLD_MARGIN_PS := 10
 PART_ECO_STEPS := design hold
 PART_ECO_GLOBAL_ROUTE := full
+# Windows for the ECO's spread step, {x0 y0 x1 y1 pattern sites} each (flow/eco.tcl).
+PART_ECO_SPREAD :=
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE))
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE) $(PART_ECO_SPREAD))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
-	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" \
+	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" ECO_SPREAD="$(PART_ECO_SPREAD)" \
 	  ECO_GLOBAL_ROUTE=$(PART_ECO_GLOBAL_ROUTE) LAYER_ADJUSTMENTS="$(PART_LAYER_ADJUSTMENTS)" ROUTE_PASSES=$(PART_ECO_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(PART_SIGNAL_LAYERS) ECO_SETUP_MARGIN=0 \
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN_PS) \
 	  openroad -exit -no_splash -threads $(PART_BACK_THREADS) flow/eco.tcl \

@@ -53,15 +53,17 @@ TOP_ECO_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 TOP_ECO_SETUP_MARGIN_PS := 10
 # Flat timing must keep +2 ps of hold at SS and FF, and read +0.1 and +0.8 ps on r14 with a margin of 3.
 TOP_ECO_HOLD_MARGIN_PS := 6
+# Drivers of pins over the slew limit on the extracted wires first (flow/eco.tcl), then the repairs.
+TOP_ECO_STEPS := drivers design setup hold
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS))
+	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_STEPS))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	# the routed database's parasitics, extracted in a session of their own
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(TOP_THREADS) ODB=$(TOP_DIR)/6_route.odb SPEF=$(TOP_DIR)/6_route.spef \
 	  openroad -exit -no_splash -threads $(TOP_THREADS) flow/extract.tcl \
 	  > $(TOP_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_route.extract.log; exit 1; }
-	$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(TOP_ECO_SIGNAL_LAYERS) \
+	$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(TOP_ECO_SIGNAL_LAYERS) ECO_STEPS="$(TOP_ECO_STEPS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(TOP_THREADS) flow/eco.tcl \
 	  > $(TOP_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_eco.log; exit 1; }
 	$(call eco_route,$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES),$(TOP_DIR),$(TOP_THREADS))
