@@ -1185,8 +1185,6 @@ Function and verification
   RTL ties to zero. It runs one seed, and its faults always hit the same chains (10 and 21).
 - No project check compares a partition netlist's function with its RTL. The co-simulation uses the
   partition's RTL on both sides, and the scan shift simulation only shifts. Sign-off's equiv and gatesim do.
-- Eight port handshake flags are cleared asynchronously by the reset synchronizer's output and have no scan
-  flop, so they stay out of the chains.
 
 Flow and tools
 ~~~~~~~~~~~~~~
