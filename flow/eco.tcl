@@ -94,39 +94,14 @@ foreach step $steps {
   if {$step ni {spread drivers design setup hold}} { error "eco: unknown step $step in ECO_STEPS" }
 }
 puts "eco: steps $steps"
-# Spread: ECO_SPREAD lists windows as {x0 y0 x1 y1 pattern sites} (um, a glob on cell names, sites of
-# padding on each side). Placed logic cells in a window whose names match get the padding, and the
-# legalization below moves them apart, into the free sites around, while every other cell keeps its place.
-# Registers, clock cells (a pin on a clock net) and fixed cells are left alone. The padding is taken off
-# once the cells are legal, so it binds only this stage.
+# Spread: ECO_SPREAD lists windows as {x0 y0 x1 y1 pattern sites} (flow/spread.tcl). The matching logic
+# cells get padding, and the legalization below moves them apart, into the free sites around, while every
+# other cell keeps its place. The padding is taken off once the cells are legal, so it binds only this stage.
+source [file dirname [info script]]/spread.tcl
 set spread_cells {}
 if {"spread" in $steps} {
   if {![info exists ::env(ECO_SPREAD)] || [llength $::env(ECO_SPREAD)] == 0} { error "eco: step spread without ECO_SPREAD" }
-  foreach window $::env(ECO_SPREAD) {
-    if {[llength $window] != 6} { error "eco: ECO_SPREAD window '$window' is not {x0 y0 x1 y1 pattern sites}" }
-    lassign $window x0 y0 x1 y1 pattern sites
-    set padded {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
-      if {[[$inst getMaster] isSequential] || ![string match $pattern [$inst getName]]} continue
-      set box [$inst getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
-      }
-      if {$clock} continue
-      lappend padded $inst
-      dict set spread_cells [$inst getName] $sites
-    }
-    puts "eco: spread window $x0 $y0 $x1 $y1, $pattern: [llength $padded] cells padded by $sites sites"
-  }
-  dict for {name sites} $spread_cells {
-    dpl::set_padding_inst [$block findInst $name] $sites $sites
-  }
+  set spread_cells [pad_windows $::env(ECO_SPREAD) eco]
 }
 # Drivers: repair_design below judges slew on placement estimates, which can read a routed net under its
 # limit while the extracted wires put it over (the top's scan_in[2] input buffer in run r20b: 324 ps against
@@ -205,9 +180,7 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $spread_cells]} {
   detailed_placement -max_displacement {20 10}
-  dict for {name sites} $spread_cells {
-    dpl::set_padding_inst [$block findInst $name] 0 0
-  }
+  unpad_cells $spread_cells
 } else {
   detailed_placement
 }

@@ -28,8 +28,10 @@ part-cts: $(PART_DIR)/5_cts.odb
 
 # global and detailed routing
 PART_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
-# Detailed routing stops after this many passes and leaves what is left to the sign-off run.
-PART_ROUTE_PASSES := 24
+# Detailed routing stops after this many passes and leaves what is left to the sign-off run. At 24 passes
+# r20a's router stopped at 39 violations in one window by the east edge, still falling (99 at pass 17); the
+# router ends on its own once none are left.
+PART_ROUTE_PASSES := 40
 # Detailed routing on twelve threads took 25 GB and was stopped for memory, so routing keeps to eight.
 PART_ROUTE_THREADS := 8
 # Hold margin of the repair on the global routes' own parasitics, which read closer to the extracted
@@ -100,17 +102,19 @@ endef
 # 20 minutes. On r16a's routed database the stage added 5 cells and cleared 10 nets, yet its router stopped
 # on a pin without access in each of three attempts (two pins, then one, then one in its third pass), read
 # 962 violations after its first pass and 799 after its second (about 20 minutes a pass), and was stopped.
-# The final stage does not read it.
+# On r20a's routed database the spread step padded 1,059 cells in two windows by the east edge, moved 736
+# and cleared 1,237 nets, and the router stood at 6,298 violations after its fourth pass when the run was
+# stopped (run r21a). The final stage does not read it.
 PART_ECO_ROUTE_PASSES := 10
 PART_ECO_SLEW_MARGIN := 10
 PART_ECO_HOLD_MARGIN_PS := 10
 PART_ECO_STEPS := design hold
 PART_ECO_GLOBAL_ROUTE := full
-# Windows for the ECO's spread step, {x0 y0 x1 y1 pattern sites} each (flow/eco.tcl).
+# Windows for the ECO's spread step, {x0 y0 x1 y1 pattern sites} each (flow/spread.tcl).
 PART_ECO_SPREAD :=
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE) $(PART_ECO_SPREAD))
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE) $(PART_ECO_SPREAD))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" ECO_SPREAD="$(PART_ECO_SPREAD)" \

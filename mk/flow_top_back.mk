@@ -56,7 +56,7 @@ TOP_ECO_HOLD_MARGIN_PS := 6
 # Drivers of pins over the slew limit on the extracted wires first (flow/eco.tcl), then the repairs.
 TOP_ECO_STEPS := drivers design setup hold
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_STEPS))
+	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_STEPS))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	# the routed database's parasitics, extracted in a session of their own

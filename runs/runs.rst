@@ -439,3 +439,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      -
      - r20_ring_reset
+   * - r21a
+     - ulc_part, r20a's routed database with the ECO stage of 70a7ee3, spread step only (trial)
+     - ECO: 1,059 cells padded in two windows by the east edge, 736 moved, 1,237 nets cleared; router stopped after its fifth pass at 6,298 violations; not a run of record
+     -
+     -
+     -
+     -
+     - 6,298 (router, unfinished)
+     -
+     - r21_eco_trials
+   * - r21b
+     - ulc_top, r20b's routed database with the ECO stage of 70a7ee3 (drivers, design, setup, hold; eight threads)
+     - ECO: two drivers resized, 69 cells changed, 150 nets routed again; final stage stopped by the session's end; not a run of record
+     -
+     -
+     - +2.1 at FF (flow's extraction)
+     -
+     - 0 (router)
+     -
+     - r21_eco_trials
