@@ -1190,8 +1190,14 @@ Flow and tools
 ~~~~~~~~~~~~~~
 
 - The partition's route stage does not reproduce its routing from synthesis. Built again with the flow that
-  made r18a, at the same thread count and with the same synthesized area, it ended with 39 router violations in one window by the east edge, where
-  r18a's route ended clean, and the final stage has no routing repair of its own (run r20a).
+  made r18a, at the same thread count and with the same synthesized area, it ended with 39 router violations in
+  one window by the east edge, where r18a's route ended clean, and the final stage has no routing repair of its
+  own (run r20a). The 20 um strip along the spine-facing pins holds 77 to 85% of its sites after the tree
+  stage's hold repair, against 50 to 70% over most of the logic, since each input bit's 30 ps minimum budget
+  takes one to three hold buffers beside its port buffer. Padding those cells before routing, or lowering the
+  global router's capacity there, left the first global route unconverged (run r22), and spreading them on the
+  routed database cleared too many nets for the router to finish (run r21a). The route stage now allows the
+  detailed router 40 passes instead of 24.
 - The testbench is compiled in about 21 minutes, nearly all of it one generated file, and sign-off's bench
   runs take 47 s against the 40 s that keeps gatesim and mutants short.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (OpenROAD issue 11471). Every stage
@@ -1248,8 +1254,11 @@ Flow and tools
   late tap's register tree and its gates' tree, the ungated registers' chain delayed the whole tap, and the
   late tap reached 684.8 ps at SS, with 513 hold buffers heaped by ``g_edge[2]`` where the routers left 74 and
   27 violations (run r19, probe r19p). An ungated group is now entered at the highest buffer with no gate below
-  it (r19b: late tap up to 573.1 ps, no router violation). The core tap still stands at a mean of 507 ps
-  against its 474 ps target, lifted to its latest gated group.
+  it (r19b: late tap up to 573.1 ps, no router violation). The core tap was lifted to its latest gated group,
+  whose gate hung on a leaf of the gates' own tree up to 150 um away (r20b: mean 556.6 ps against 472.7).
+  The tree stage now moves the core tap's gates onto its register tree's branches (trial r22t: mean 522.2 ps
+  against 495.9 ps, latest register 573.3 ps at the tree stage); it still stands 26 ps above its target, and
+  no top has been routed with the change.
 - Flop skew and insertion delay across both levels are missed in flat timing (148.4 ps against 100, 611.4 ps
   against 595, run r19b with r18a): the latest registers stand 40 um and more from their leaf's buffer behind
   a far-sink buffer of their own, under the core tap's group chain; the early tap sits 30 ps ahead by design;

@@ -509,3 +509,71 @@ proc buffer_far_clock_sinks {max_um} {
   }
   puts "clock: $inserted buffers ahead of clock sinks over $max_um um from their leaf buffer"
 }
+
+# The tree builder gives each spine tap's clock gates a tree of their own beside the registers' tree (the
+# net names without and with _regs), and with about 50 gates spread over the spine's 370 um that tree's
+# leaves stood up to 150 um from their gates: a lane's entry gate at y 37 um hung on a leaf at y 187 um
+# whose wire came down from a branch at y 105 um, 334 um of path for 165 um of distance, and 42 of the 67
+# gates had over 60 um of detour (trial r22t). Each gate of the named taps moves onto the nearest branch net
+# of its tap's register tree above the leaves, and the gate tree's buffers left without a load are removed.
+# The early and late taps' register trees are too sparse for it: moved, their gates stood up to 250 um from
+# their branches and the taps' means rose by 104 and 132 ps (trial r22t).
+proc rehang_spine_clock_gates {classes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set detour 0.0
+  foreach class $classes {
+    set branches {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set name [$net getName]
+      if {![string match "*clock_spine_${class}_clk_regs" $name] || [string match clknet_leaf_* $name]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found x y
+      lappend branches [list $net $x $y]
+    }
+    if {[llength $branches] == 0} {
+      puts "clock: no register tree branches under the $class tap, its gates stay"
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set pin [$inst findITerm CLK]
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![string match "*clock_spine_${class}_clk" [$net getName]]} continue
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set best {}
+      set best_distance {}
+      foreach branch $branches {
+        lassign $branch branch_net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best $branch_net
+          set best_distance $distance
+        }
+      }
+      $pin disconnect
+      $pin connect $best
+      incr moved
+      set detour [expr {max($detour, $best_distance / double($dbu))}]
+    }
+  }
+  # buffers of the gate trees that drive nothing now, from the leaves up
+  set removed 0
+  for {set found 1} {$found} {} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts [format "clock: %d clock gates of the %s taps moved onto their register trees' branches, the farthest %.1f um from its branch buffer; %d gate tree buffers removed" $moved [join $classes ", "] $detour $removed]
+}

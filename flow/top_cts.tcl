@@ -47,6 +47,7 @@ clock_tree_synthesis -clk_nets [join [concat $htree_spine_nets $gated_nets]] -ro
 # The sparse taps' leaves reached registers 76 um from their buffer (run r15b). Sinks over 40 um from their
 # leaf buffer get a buffer of their own before the groups are balanced.
 source [file dirname [info script]]/clock_groups.tcl
+rehang_spine_clock_gates core
 detailed_placement
 buffer_far_clock_sinks 40
 

@@ -53,3 +53,36 @@ r22c: the route stage with more passes
 
 The flow of r20a, with the detailed router's pass limit raised from 24 to 40, since r20a's count was still
 falling (99 at pass 17, 39 at pass 24) and the router ends on its own once none are left.
+At this record's commit its detailed router had read 21,903, 5,477, 4,800 and 1,230 violations over its
+first four passes (r20a: 22,937 after the first), its first global route had ended with no overflow, and the
+repair rounds had gone from 62 pins over the slew limit, setup -48.8 ps and hold -8.0 ps to 4 pins, +10.1 ps
+and +10.3 ps on the global routes' parasitics, with 2 congested gcells after repair. No final layout or
+sign-off run exists for r22c yet.
+
+r22t: the top's spine tree (trial)
+----------------------------------
+
+The top was built through its tree stage in a folder of its own (``build/trial_top``), at six threads, on an
+abstract written from r22c's tree database with placement parasitics, to find why the spine's core tap stood
+84 ps above its target in r20b. The core tap's gated groups came 150 ps after its ungated registers (built:
+registers 378.3 to 570.5 ps at SS), and the group balancing then lifted the whole tap to its latest group.
+The tree builder gives a tap's clock gates a tree of their own beside its registers' tree (net names without
+and with ``_regs``). With about 50 gates over the spine's 370 um, that tree's leaves stood far from their gates:
+``g_lane[1].u_lane/g_entry[0].u_gate`` at y 37 um hung on a leaf at y 187 um fed from a branch at y 105 um,
+334 um of path for 165 um of distance behind twelve buffers, and 42 of the 67 gates had over 60 um of detour
+(a script outside the flow summed each gate's hops against its distance from the tap).
+
+The tree stage now moves each of the core tap's gates onto the nearest branch net of the core tap's register
+tree above its leaves and removes the gate tree's buffers left without a load
+(``rehang_spine_clock_gates`` in ``flow/clock_groups.tcl``). Moving the early and late taps' gates as well
+put them up to 250 um from their branches, since those taps' register trees are small, and raised the taps'
+means by 104 and 132 ps, so only the core tap's move. At SS after the stage's repair::
+
+                          core tap mean   core registers    late registers   early registers   setup
+    flow of 5b29e4e       556.9 ps        538.9 to 607.0    501.4 to 572.8   465.5 to 475.1    +6.9 ps
+    core gates moved      522.2 ps        504.0 to 573.3    502.3 to 573.7   466.9 to 476.7    +5.3 ps
+
+The core tap's target was 495.9 ps, so it still stands 26 ps above it, with the lanes' entry gates at the
+spine's south end its latest. The spine's registers span 106.8 ps at this stage against 141.5 ps before. These
+are placement estimates on a tree-stage abstract; flat timing after routing decides the skew and insertion
+delay figures, and no top has been routed with the change yet.

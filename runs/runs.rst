@@ -459,3 +459,43 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      -
      - r21_eco_trials
+   * - r22a
+     - ulc_part, 5b29e4e's flow with padding by the east edge at the tree and route stages (trial)
+     - synthesis to the first global route, stopped unconverged; not a run of record
+     - +6.5 (tree stage)
+     - 0
+     -
+     - not converged
+     -
+     -
+     - r22_east_edge
+   * - r22b
+     - ulc_part, as r22a with a wider padded window (trial)
+     - tree stage to the first global route, stopped unconverged; not a run of record
+     - -35.4 (tree stage)
+     - -191.3
+     -
+     - not converged
+     -
+     -
+     - r22_east_edge
+   * - r22c
+     - ulc_part, flow of 5b29e4e from synthesis (eight threads)
+     - route stage, detailed routing in progress at the record's commit (1,230 violations after pass 4 of 40)
+     - +10.1 (global route's parasitics)
+     - 0
+     - +10.3 (global route's parasitics)
+     - 2 gcells
+     - 1,230 (router, unfinished)
+     -
+     - r22_east_edge
+   * - r22t
+     - ulc_top, tree stage only, on an abstract from r22c's tree database (six threads, trial)
+     - tree stage with the core tap's gates moved onto its register tree; not a run of record
+     - +5.3 (tree stage)
+     - 0
+     -
+     -
+     -
+     -
+     - r22_east_edge

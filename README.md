@@ -49,8 +49,16 @@ r20b (table in `runs/runs.rst`). r20a's recorded sign-off run (started at commit
 `runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed, and routing, drc and lvs failed on the router's 39
 violations, all in one window by the partition's east edge. r20b routed clean and passed slack (setup +8.4 ps,
 hold +2.1 ps), clocks and routing at a sign-off pre-check, and failed electrical on one input buffer. No whole
-sign-off run has been made on r20b, so neither level is signed off at this commit. The timing figures in the table above still name r18a and r19b, the last
-runs whose sign-off checks passed them, on the RTL before the change.
+sign-off run has been made on r20b, so neither level is signed off at this commit. The timing figures in the
+table above still name r18a and r19b, the last runs whose sign-off checks passed them, on the RTL before the
+change.
+
+Since then (records `runs/r21_eco_trials.rst` and `runs/r22_east_edge.rst`, all at or after commit 70a7ee3):
+spreading the crowded cells on r20a's routed database (r21a), or padding them before routing (r22a, r22b),
+did not give a routable partition, and the partition is being routed again with 40 router passes (r22c,
+1,230 violations after pass 4 at this commit, no layout yet). The top's ECO now resizes drivers over the
+slew limit on the extracted wires (r21b, on r20b's route: 0 router violations, not yet through sign-off),
+and its tree stage moves the core tap's clock gates onto the register tree (r22t, tree stage only).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
@@ -63,13 +71,16 @@ Closed:
   electrical at sign-off.
 
 Open, each a row of `signoff/pending` where it is sign-off's:
-- r20a's 39 router violations (`ulc_part:routing`, `ulc_part:drc`, `ulc_part:lvs`). r18a's route of the
-  same netlist ended clean; a routing-only ECO on r20a was tried and had not finished at this commit.
+- The partition's router violations by its east edge (`ulc_part:routing`, `ulc_part:drc`, `ulc_part:lvs`):
+  r20a's 39 stand as the last sign-off verdict; r22c has to finish routing, then its final stage, abstract and
+  sign-off run.
 - r20b's `scan_in[2]` input buffer at 324.4 ps against the 320 ps slew limit (`ulc_top:electrical`), and
-  the top's whole sign-off run, flat timing, views, scan shift and co-simulation on the rebuilt levels.
+  the top's rebuild on r22c's abstract with its whole sign-off run, flat timing, views, scan shift and
+  co-simulation.
 - `flat_timing`: flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS (r18a with
-  r19b). r20b's tree put the spine's core tap at 556.6 ps against its 472.7 ps target, so the rebuilt levels
-  are expected to miss by more.
+  r19b). r20b's tree put the spine's core tap at 556.6 ps against its 472.7 ps target; with the core tap's
+  gates on the register tree the trial r22t's tree stage read 522.2 ps against 495.9 ps and its spine
+  registers 466.9 to 573.7 ps, not yet routed.
 - The 'tool:' rows `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in (the co-simulation;
   `make checks-ir`: 2.25% and 2.56% of 3% on r14).
 - No release yet: `make signoff` has not been run from a clean checkout.
@@ -104,7 +115,7 @@ floorplan and scan check, and `signoff run --early` on both levels.
 | `make top-place` | partition abstract, top synthesis, floorplan, power grid and placement in `build/ulc_top/` |
 | `make part-cts part-route part-final` | the partition's clock tree, routing, fill, GDS and extracted views |
 | `make part-swap` | the partition's timing repair by threshold-voltage swaps on its routed database, which moves no cell and changes no wire |
-| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed (the top's final stage reads it; the partition's is outside its chain, since its routing did not converge) |
+| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed: the top's resizes drivers over the slew limit on the extracted wires first, then repairs slew, setup and hold, and its final stage reads it; the partition's, with an optional spread step, is outside its chain, since its routing did not converge |
 | `make top-cts top-route top-final` | the top's H-tree and spine trees, routing, fill and GDS |
 | `make checks` | the project's checks of SLVT, hold buffers, floorplan, partial-sum hop, four-state simulation and IR shares |
 | `make scan-shift` | the scan shift simulation of both levels' final netlists |
