@@ -53,11 +53,12 @@ r22c: the route stage with more passes
 
 The flow of r20a, with the detailed router's pass limit raised from 24 to 40, since r20a's count was still
 falling (99 at pass 17, 39 at pass 24) and the router ends on its own once none are left.
-At this record's commit its detailed router had read 21,903, 5,477, 4,800 and 1,230 violations over its
-first four passes (r20a: 22,937 after the first), its first global route had ended with no overflow, and the
+Its detailed router read 21,903, 5,477, 4,800 and 1,230 violations over its first four passes (r20a: 22,937
+after the first), then 695, 477, 387, 341, 230, 88, 51, 35 and 35 by pass 13, when this record was last
+written; its first global route had ended with no overflow, and the
 repair rounds had gone from 62 pins over the slew limit, setup -48.8 ps and hold -8.0 ps to 4 pins, +10.1 ps
 and +10.3 ps on the global routes' parasitics, with 2 congested gcells after repair. No final layout or
-sign-off run exists for r22c yet.
+sign-off run exists for r22c, and the run ends with the session that started it.
 
 r22t: the top's spine tree (trial)
 ----------------------------------
@@ -85,4 +86,10 @@ means by 104 and 132 ps, so only the core tap's move. At SS after the stage's re
 The core tap's target was 495.9 ps, so it still stands 26 ps above it, with the lanes' entry gates at the
 spine's south end its latest. The spine's registers span 106.8 ps at this stage against 141.5 ps before. These
 are placement estimates on a tree-stage abstract; flat timing after routing decides the skew and insertion
-delay figures, and no top has been routed with the change yet.
+delay figures.
+
+The trial went on through the route stage in its folder: the global route had no overflow and the detailed
+router ended with 0 violations. On the global routes' parasitics after repair, the spine's registers came at
+445.1 to 559.7 ps at SS (core 494.0 to 559.2, late 484.9 to 559.7, early 445.1 to 472.3), setup +8.9 ps, hold
++23.3 ps at SS and +9.7 ps at FF. The trial's abstract is not the routed partition's, so these are not
+figures of record.

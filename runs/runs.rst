@@ -481,21 +481,21 @@ routing on. Area is standard-cell area without SRAMs.
      - r22_east_edge
    * - r22c
      - ulc_part, flow of 5b29e4e from synthesis (eight threads)
-     - route stage, detailed routing in progress at the record's commit (1,230 violations after pass 4 of 40)
+     - route stage, detailed routing in progress when last recorded (35 violations after pass 13 of 40)
      - +10.1 (global route's parasitics)
      - 0
      - +10.3 (global route's parasitics)
      - 2 gcells
-     - 1,230 (router, unfinished)
+     - 35 (router, unfinished)
      -
      - r22_east_edge
    * - r22t
      - ulc_top, tree stage only, on an abstract from r22c's tree database (six threads, trial)
-     - tree stage with the core tap's gates moved onto its register tree; not a run of record
-     - +5.3 (tree stage)
+     - tree and route stages with the core tap's gates moved onto its register tree; not a run of record
+     - +8.9 (global route's parasitics)
      - 0
-     -
-     -
-     -
+     - +9.7 at FF (global route's parasitics)
+     - 0
+     - 0 (router)
      -
      - r22_east_edge

@@ -56,9 +56,9 @@ change.
 Since then (records `runs/r21_eco_trials.rst` and `runs/r22_east_edge.rst`, all at or after commit 70a7ee3):
 spreading the crowded cells on r20a's routed database (r21a), or padding them before routing (r22a, r22b),
 did not give a routable partition, and the partition is being routed again with 40 router passes (r22c,
-1,230 violations after pass 4 at this commit, no layout yet). The top's ECO now resizes drivers over the
+35 violations after pass 13 when last recorded, no layout yet). The top's ECO now resizes drivers over the
 slew limit on the extracted wires (r21b, on r20b's route: 0 router violations, not yet through sign-off),
-and its tree stage moves the core tap's clock gates onto the register tree (r22t, tree stage only).
+and its tree stage moves the core tap's clock gates onto the register tree (r22t, a trial routed to 0 violations on a tree-stage abstract: spine registers 445.1 to 559.7 ps at SS on the global routes' parasitics).
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
