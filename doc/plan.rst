@@ -1196,8 +1196,11 @@ Flow and tools
   stage's hold repair, against 50 to 70% over most of the logic, since each input bit's 30 ps minimum budget
   takes one to three hold buffers beside its port buffer. Padding those cells before routing, or lowering the
   global router's capacity there, left the first global route unconverged (run r22), and spreading them on the
-  routed database cleared too many nets for the router to finish (run r21a). The route stage now allows the
-  detailed router 40 passes instead of 24.
+  routed database cleared too many nets for the router to finish (run r21a). Hold repair now also takes the
+  kit's delay cells, one HB4xp67 for two or three BUFx2, which left 402 fewer hold cells in the strip (run r23),
+  and the gated clock roots that cross the strip are routed without the tree's double-spacing rule, on which
+  an incremental global route had stopped (GRT-0183). The detailed router then ended clean after eight passes
+  (run r23b); the strip's share of used sites is unchanged, so the stage's margin there is small.
 - The testbench is compiled in about 21 minutes, nearly all of it one generated file, and sign-off's bench
   runs take 47 s against the 40 s that keeps gatesim and mutants short.
 - OpenROAD's extraction re-encodes routed wires in memory and breaks some (OpenROAD issue 11471). Every stage

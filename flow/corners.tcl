@@ -36,3 +36,14 @@ proc report_corner_slack {file} {
   close $handle
   puts [join $lines "\n"]
 }
+
+# Hold repair with the kit's RVT delay cells (HB1xp67 to HB4xp67) free as well as the buffers. An HB4xp67
+# gives about 34 ps at FF for 1.4 times a BUFx2's area where a BUFx2 gives 13 ps, so a port input that
+# took two or three buffers takes one cell. The platform's dont-use list bars every *xp* cell, so the
+# delay cells are freed for this repair alone and barred again after it.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}

@@ -135,7 +135,7 @@ report_corner_slack $reports/5_cts.budgets.rpt
 # timing repair at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 estimate_parasitics -placement
 
 # legal placement

@@ -15,6 +15,21 @@ file mkdir $reports
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The tree builder gives every clock tree's root net a non-default rule of double spacing. The roots of the
+# gated trees east of the SRAM row (the load queue's eight entry clocks, the readback, load and write clocks)
+# run 30 um across the strip by the spine-facing pins, where port and hold cells crowd. With the rule, the
+# incremental global route of the second repair round stopped on an entry clock's root (GRT-0183, heap
+# underflow, run r23a), and in run r22c eleven of the router's 88 violations at its tenth pass were on such
+# roots. Those roots are routed with the default rule; the main tree's keep theirs.
+set plain_roots {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match clknet_0_* [$net getName]]} continue
+  if {[$net getName] eq "clknet_0_clk"} continue
+  if {[[$net getTermBBox] xMax] < [expr {round(130.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]} continue
+  $net setNonDefaultRule NULL
+  lappend plain_roots [$net getName]
+}
+puts "route: [llength $plain_roots] gated clock roots east of x 130 um routed with the default rule: [join $plain_roots {, }]"
 # The router stops at its iteration limit and leaves any overflow in the congestion report, which
 # fails the stage with the database kept for a look at the hot spots.
 file delete $reports/6_route.congestion.rpt $reports/6_route.congestion_repair.rpt
@@ -93,7 +108,7 @@ for {set round 1} {1} {incr round} {
   if {($over == 0 && $setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN)) || $round > 4} break
   repair_design -slew_margin 25 -cap_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  repair_hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
   global_route -start_incremental
   clear_sram_channels
   detailed_placement -max_displacement {60 100}

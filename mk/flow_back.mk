@@ -30,10 +30,11 @@ part-cts: $(PART_DIR)/5_cts.odb
 PART_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 # Detailed routing stops after this many passes and leaves what is left to the sign-off run. At 24 passes
 # r20a's router stopped at 39 violations in one window by the east edge, still falling (99 at pass 17); the
-# router ends on its own once none are left.
+# router ends on its own once none are left (r23b: none after its eighth pass).
 PART_ROUTE_PASSES := 40
-# Detailed routing on twelve threads took 25 GB and was stopped for memory, so routing keeps to eight.
-PART_ROUTE_THREADS := 8
+# Detailed routing took 22 to 26 GB on eight threads (run r22c), and its first four passes 2 hours. It runs
+# on twelve, with no other stage beside it: the top waits for the routed partition's views.
+PART_ROUTE_THREADS := 12
 # Hold margin of the repair on the global routes' own parasitics, which read closer to the extracted
 # partition than placement estimates: sign-off's bar for the partition is +5 ps.
 PART_ROUTE_HOLD_MARGIN_PS := 10
