@@ -1053,7 +1053,7 @@ bad input in ``tests/cases/checks/``.
      - ``flow/checks/check_floorplan.py``
      - Cell and SRAM area over the core at the partition's floorplan, and over the spine strip (its width times the die
        height) at the top's, within 1.5 points of 56%. The channels are the gaps between the two partitions of a column
-       and between each column and the spine strip, whose edges the channels' soft blockages mark. In the placed top
+       and between each column and the spine strip, whose edges the channels' blockages mark. In the placed top
        no cell other than a buffer, inverter, tap or fill may overlap a channel.
    * - Partial-sum hop from register to register
      - ``ps_hop.py``
@@ -1260,8 +1260,8 @@ Flow and tools
   it (r19b: late tap up to 573.1 ps, no router violation). The core tap was lifted to its latest gated group,
   whose gate hung on a leaf of the gates' own tree up to 150 um away (r20b: mean 556.6 ps against 472.7).
   The tree stage now moves the core tap's gates onto its register tree's branches (trial r22t: mean 522.2 ps
-  against 495.9 ps, latest register 573.3 ps at the tree stage); it still stands 26 ps above its target, and
-  no top has been routed with the change.
+  against 495.9 ps, latest register 573.3 ps at the tree stage). In the top of record r23t it still stood
+  49.5 ps above its target at the tree stage (521.8 ps against 472.3 ps at SS).
 - Flop skew and insertion delay across both levels are missed in flat timing (148.4 ps against 100, 611.4 ps
   against 595, run r19b with r18a): the latest registers stand 40 um and more from their leaf's buffer behind
   a far-sink buffer of their own, under the core tap's group chain; the early tap sits 30 ps ahead by design;
@@ -1269,8 +1269,16 @@ Flow and tools
   of their own group (commit aa8b044); other far sinks still get a buffer.
 - OpenSTA leaves registers behind a clock gate whose test enable is held at 1 untimed in shift mode. Sign-off
   times them, the flow does not.
-- ``make ci`` took 4,727 s (about 79 minutes) in the last landing's CI run (4,365 s the landing before),
+- ``make ci`` took 7,037 s (about 117 minutes) in the last landing's CI run (4,727 s the landing before),
   against the aim of 20 minutes and inside the cut at 180.
+- The top's hold repair takes buffers only; the kit's delay cells, which the partition's repair now uses, are
+  not offered to it. The top of record r23t met hold at FF by 0.2 ps in its sign-off run of the checks without
+  simulation, less than the 2 ps margin that the flow aims at (its ECO stage aims at 6 ps on its own parasitics).
+- The channel between the east partitions has a hard blockage and no rows, and the west one, which carries the
+  ring and its repeaters, a soft blockage. The top of record r23t was built with a soft blockage and rows there,
+  and placement and legalization put 19 logic cells of the spine's readback selection into that channel's mouth,
+  so the project's floorplan check fails on r23t; a placement of r23t's netlist with the hard blockage (trial
+  r23p) put no logic cell in any channel, and no top has been routed with it.
 - ``flow/port_registers.tcl`` repeats one search for input and output registers, and ``checks/rtl_cosim.py`` two
   short stimulus loops (the ``duplicates`` tool lists both).
 - The two levels' synthesis scripts, their route scripts, and a procedure of the top's clock-tree and final

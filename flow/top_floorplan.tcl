@@ -139,23 +139,24 @@ foreach {name x y orientation} [list \
 }
 
 # The channels stay plain. Hard blockages keep every cell out of the channels beside the spine, since
-# soft ones let the legalizer move 166 edge registers into them. The channels between the partition
-# pairs carry the ring from the die's west edge, and repair puts repeaters on it there, so those
-# blockages are soft and stop 10.8 um short of the die's edges, where the port buffers stand.
+# soft ones let the legalizer move 166 edge registers into them. The channel between the west partitions
+# carries the ring from the die's west edge, and repair puts repeaters on it there, so its blockage is
+# soft and stops 10.8 um short of the die's edge, where the port buffers stand. The channel between the
+# east partitions carries no net that needs a repeater, and its blockage is hard: a soft one there let
+# placement and legalization put 19 logic cells and 124 buffers and inverters of the spine, crowded
+# between the Gram SRAMs, into its mouth (run r23t).
 set edge_room 10.8
 foreach box [list \
   [list [expr {$west_x + $part_width}] 0 $spine_x0 $die_height] \
-  [list $spine_x1 0 $east_x $die_height]] {
+  [list $spine_x1 0 $east_x $die_height] \
+  [list $spine_x1 [expr {$lower_y + $part_height}] [expr {$die_width - $edge_room}] $upper_y]] {
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
-foreach box [list \
-  [list $edge_room [expr {$lower_y + $part_height}] $spine_x0 $upper_y] \
-  [list $spine_x1 [expr {$lower_y + $part_height}] [expr {$die_width - $edge_room}] $upper_y]] {
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-}
+lassign [lmap value [list $edge_room [expr {$lower_y + $part_height}] $spine_x0 $upper_y] {ord::microns_to_dbu $value}] \
+  x0 y0 x1 y1
+set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+$blockage setSoft
 
 # Gram SRAMs at mid-height against the spine's east edge, pins facing the spine's logic to the west,
 # one above and one below the channel between the partition pairs.
@@ -167,13 +168,15 @@ place_macro -macro_name [lindex $gram_names 0] -orientation R0 \
 place_macro -macro_name [lindex $gram_names 1] -orientation R0 \
   -location [list $gram_x [snap_up [expr {$middle - $channel / 2 - $gram_height}] $row_height]]
 
-# The channels beside the spine hold no rows, so taps and end caps stay out of their blockages too.
-# Every row that crosses one is cut into the pieces either side of it.
-proc cut_rows_at {x0 x1} {
+# The channels beside the spine, and the one between the east partitions, hold no rows, so taps and end
+# caps stay out of their blockages too. Every row that crosses one, between y0 and y1 if they are given, is
+# cut into the pieces either side of it.
+proc cut_rows_at {x0 x1 {y0 ""} {y1 ""}} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    if {$y0 ne "" && ([$box yMax] <= $y0 || [$box yMin] >= $y1)} continue
     set site [$row getSite]
     set width [$site getWidth]
     set origin [$box xMin]
@@ -195,6 +198,8 @@ proc cut_rows_at {x0 x1} {
 }
 cut_rows_at [ord::microns_to_dbu [expr {$west_x + $part_width}]] [ord::microns_to_dbu $spine_x0]
 cut_rows_at [ord::microns_to_dbu $spine_x1] [ord::microns_to_dbu $east_x]
+cut_rows_at [ord::microns_to_dbu $east_x] [ord::microns_to_dbu [expr {$die_width - $edge_room}]] \
+  [ord::microns_to_dbu [expr {$lower_y + $part_height}]] [ord::microns_to_dbu $upper_y]
 
 # Rows stay out of the macros, with the SRAMs' keep-out on their pin side, and taps every 25 um. The tap
 # is the first flavour's, as in the partition, so both levels tie their n-wells with one master (run r12's

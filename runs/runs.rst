@@ -499,3 +499,43 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      -
      - r22_east_edge
+   * - r23a
+     - ulc_part, tree stage with delay cells for hold, from r22c's placement (eight threads)
+     - tree stage, then the route stage stopped in its second repair round (GRT-0183 on an entry clock's root)
+     - -4.5 (tree stage)
+     - -4.5
+     - +18.1 at FF (tree stage)
+     - 0 (first route)
+     -
+     - 9,125.6 (tree stage)
+     - r23_hold_cells
+   * - r23b
+     - ulc_part, 77a6832 (route stage on twelve threads)
+     - route stage, swap and final stages
+     - +31.2 (extracted, after swaps)
+     - 0
+     - +7.3 at FF (extracted, after swaps)
+     - 5 gcells after repair
+     - 0 (router, after pass 8)
+     - 9,168
+     - r23_hold_cells
+   * - r23t
+     - ulc_top, 77a6832, on r23b's abstract (eight threads)
+     - abstract to final stage; sign-off run of the checks without simulation
+     - +8.5 (sign-off, SS)
+     - 0
+     - +0.2 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 9,803 (final stage)
+     - r23_hold_cells
+   * - r23p
+     - ulc_top, r23t's netlist and abstract, the east channel with a hard blockage and no rows (three threads, trial)
+     - placement
+     - -34.3
+     - -651.8
+     - +18.8
+     -
+     -
+     -
+     - r23_hold_cells

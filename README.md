@@ -5,7 +5,7 @@ chains of one 100 MHz carrier into four MIMO layers, one subcarrier at a time, a
 rank-one downdate when a chain fails. It is built in ASAP7 at 1,105.92 MHz as a spine (`ulc_top`) around four
 copies of one hardened partition (`ulc_part`), with 22 SRAMs on a 355.32 x 370.44 um die.
 
-<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r20b: four partitions around the spine">
+<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r23t: four partitions around the spine">
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`, `doc/integration.rst`.
 
@@ -44,43 +44,38 @@ The RTL of this commit holds the ring reset and queued-kind change of commit dbc
 RTL freeze). `make sim` passed all twelve runs at commit 77a11c4 (48.1 s), and sign-off's bench check passed
 16 of 16 on this RTL, where it fails three runs on the RTL before the change (record `runs/r20_ring_reset.rst`).
 
-Both levels were built again from synthesis with that RTL: the partition as r20a and the top on its abstract as
-r20b (table in `runs/runs.rst`). r20a's recorded sign-off run (started at commit be50dbb, figures in
-`runs/signoff.csv`) ended `SIGNOFF FAIL`: 25 checks passed, and routing, drc and lvs failed on the router's 39
-violations, all in one window by the partition's east edge. r20b routed clean and passed slack (setup +8.4 ps,
-hold +2.1 ps), clocks and routing at a sign-off pre-check, and failed electrical on one input buffer. No whole
-sign-off run has been made on r20b, so neither level is signed off at this commit. The timing figures in the
-table above still name r18a and r19b, the last runs whose sign-off checks passed them, on the RTL before the
-change.
+The change is in no signed-off layout yet. The last layout that finished sign-off is the partition's r18a
+(`SIGNOFF PASS`, sign-off at commit 0b288d4), on the RTL before the change, and the timing figures in the table
+above still name r18a and r19b.
 
-Since then (records `runs/r21_eco_trials.rst` and `runs/r22_east_edge.rst`, all at or after commit 70a7ee3):
-spreading the crowded cells on r20a's routed database (r21a), or padding them before routing (r22a, r22b),
-did not give a routable partition, and the partition is being routed again with 40 router passes (r22c,
-35 violations after pass 13 when last recorded, no layout yet). The top's ECO now resizes drivers over the
-slew limit on the extracted wires (r21b, on r20b's route: 0 router violations, not yet through sign-off),
-and its tree stage moves the core tap's clock gates onto the register tree (r22t, a trial routed to 0 violations on a tree-stage abstract: spine registers 445.1 to 559.7 ps at SS on the global routes' parasitics).
+With this RTL and the flow of commit 77a6832 (record `runs/r23_hold_cells.rst`), the partition r23b routed with
+0 router violations. A whole sign-off run of it, not recorded, passed every check that ran on the layout,
+routing, drc, lvs and slack among them (setup +31.2 ps at SS, hold +7.35 ps at FF), and ended `SIGNOFF FAIL`
+only on the pending rows of r20a's router violations, which have since come out, and on the record check. The
+top r23t, built on r23b's abstract, routed with 0 violations, and a sign-off run of its checks without
+simulation passed slack (setup +8.5 ps at SS, hold +0.2 ps at FF), electrical and routing. Neither level has a
+recorded whole sign-off run: both runs were under way when their session ended, and the builds were lost.
+r23t fails the project's floorplan check, with 19 logic cells in the channel between the east partitions; the
+floorplan stage of this commit gives that channel a hard blockage and no rows (trial r23p: no logic cell in a
+channel at placement), and no top has been routed with it. Both levels are being rebuilt from this commit.
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
   `doc/plan.rst`, section RTL freeze, reviewed in `doc/design_review.rst`, rows P1 to P3).
-- The ring reset and queued-kind faults, each with a testbench check seen to fail on the RTL before the
-  change (ring run, commit bdbe246; faults run, commit 381caad).
-- The partial sum's upper clamp reached by the extremes run and no longer excluded from coverage (r20a's
-  coverage check passed); the handshakes run in sign-off's and CI's run list.
-- On r20a: slack (setup +17.4 ps, hold +10.4 ps), bench, coverage, mutants, gatesim, equiv, rtl, clocks and
-  electrical at sign-off.
+- The ring reset and queued-kind faults in the RTL, each with a testbench check seen to fail on the RTL before
+  the change (ring run, commit bdbe246; faults run, commit 381caad).
+- The partial sum's upper clamp reached by the extremes run and no longer excluded from coverage; the
+  handshakes run in sign-off's and CI's run list.
+- The partition's routing, drc and lvs with this RTL (r23b's whole sign-off run), and the top's electrical
+  check (r23t's sign-off run without simulation, where r20b's `scan_in[2]` buffer had failed it).
 
 Open, each a row of `signoff/pending` where it is sign-off's:
-- The partition's router violations by its east edge (`ulc_part:routing`, `ulc_part:drc`, `ulc_part:lvs`):
-  r20a's 39 stand as the last sign-off verdict; r22c has to finish routing, then its final stage, abstract and
-  sign-off run.
-- r20b's `scan_in[2]` input buffer at 324.4 ps against the 320 ps slew limit (`ulc_top:electrical`), and
-  the top's rebuild on r22c's abstract with its whole sign-off run, flat timing, views, scan shift and
-  co-simulation.
+- Recorded whole sign-off runs of both levels with this RTL, the partition's to `SIGNOFF PASS`, and the top's
+  flat timing, hand-off views, IR share check and co-simulation on them.
+- The floorplan check on a top routed with the east channel's hard blockage (r23t fails it).
 - `flat_timing`: flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS (r18a with
-  r19b). r20b's tree put the spine's core tap at 556.6 ps against its 472.7 ps target; with the core tap's
-  gates on the register tree the trial r22t's tree stage read 522.2 ps against 495.9 ps and its spine
-  registers 466.9 to 573.7 ps, not yet routed.
+  r19b). r23t's tree stage put the spine's core tap at 521.8 ps against its 472.3 ps target; flat timing has
+  not been run on r23b with r23t.
 - The 'tool:' rows `ulc_top:rtl` and `ulc_top:ir`, each with its reduced case or stand-in (the co-simulation;
   `make checks-ir`: 2.25% and 2.56% of 3% on r14).
 - No release yet: `make signoff` has not been run from a clean checkout.
