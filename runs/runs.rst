@@ -539,3 +539,23 @@ routing on. Area is standard-cell area without SRAMs.
      -
      -
      - r23_hold_cells
+   * - r24a
+     - ulc_part, ecda235 (r23b's flow, built again from synthesis)
+     - synthesis to final stage; whole recorded sign-off run, SIGNOFF PASS
+     - +31.2 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 5 gcells after repair
+     - 0 (router and drc)
+     - 9,168
+     - r24_rebuild
+   * - r24t
+     - ulc_top, ecda235, on r24a's abstract, the east channel with a hard blockage (eight threads)
+     - abstract to final stage; whole recorded sign-off run
+     - +10.1 (ECO stage, extracted)
+     - 0
+     - +0.9 at FF (ECO stage, extracted)
+     - 0
+     - 0 (router)
+     - 15,882 with fill (final stage)
+     - r24_rebuild

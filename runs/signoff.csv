@@ -4,18 +4,18 @@ ulc_part,bench_downdate_cycles,19936
 ulc_part,bench_downdate_first_cycles,19941
 ulc_part,bench_downdate_second_cycles,39870
 ulc_part,bench_subcarrier_cycles,10.667
-ulc_part,cell_area_um2,9117.79
+ulc_part,cell_area_um2,9168.31
 ulc_part,core_area_um2,26569.2
 ulc_part,die_area_um2,27281.6
 ulc_part,excepted_endpoints,8
 ulc_part,exceptions,6
-ulc_part,hold_slack_ns,0.010429
+ulc_part,hold_slack_ns,0.007347
 ulc_part,period_ns,0.9042
-ulc_part,power_mw,52.2709
-ulc_part,setup_slack_ns,0.017355
+ulc_part,power_mw,51.8803
+ulc_part,setup_slack_ns,0.03121
 ulc_part,synth_cells,59952
 ulc_part,timed_endpoints,32232
-ulc_part,wire_length_um,497326
+ulc_part,wire_length_um,482569
 ulc_top,bench_cmacs,3
 ulc_top,bench_downdate_cycles,19936
 ulc_top,bench_downdate_first_cycles,19941
