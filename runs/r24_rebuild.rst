@@ -61,3 +61,24 @@ at SS, hold +7.35 ps at FF and +32.77 ps at SS (shift mode the same for hold, se
 mW, wire length 482,569 um, 0 router and 0 drc violations, IR drop 0.56%, cell area 9,168.3 um2 in 70,413
 cells, 59,952 synthesized cells, clock latency 311.9 ps and skew 84.3 ps at SS, worst clock-pin slew 27.9 ps,
 bench 15 of 15, lines and branches 100%, mutants 93.3% (control 100%), gatesim 24 of 24.
+
+r24t: whole recorded sign-off run
+---------------------------------
+
+``signoff run signoff/ulc_top.toml -j 9 --record --out build/signoff/ulc_top`` ran whole from 11:50 to 14:04
+at commit ecda235 and ended::
+
+    SIGNOFF FAIL ulc_top (not signed off): 26 passed; failed: electrical; open: rtl, ir
+
+electrical failed on one pin over the slew limit in both modes at every corner,
+``u_final_add/word_data[69]_reg/D`` at 411.3 ps at SS against 320 ps (row ``ulc_top:electrical``). Its driver
+is the repair buffer wire780 in the spine, 259 um south of the register; the ECO stage's drivers step had read
+the pin over the limit and resized that buffer from BUFx12 to BUFx24, which does not mend the wire's own delay,
+and the design step's repair_design, on placement estimates, did not split the net. rtl (4 of 6) and ir
+stayed open on their 'tool:' rows, tried again with signoff 1.6d. Every other check passed: slack (setup
++10.1 ps at SS, hold +0.9 ps at FF and +14.9 ps at SS), routing (wire length 698,887 um), drc, lvs, bench 16
+of 16, coverage, mutants, gatesim 24 of 24, clocks (worst clock-pin slew 44.7 ps), power 238.2 mW; cell area
+9,780.2 um2, 55,101 synthesized cells. Figures are in ``runs/signoff.csv``.
+
+Scan shift passed on r24a and r24t (top: 21 chains, 2,960 cycles, 0 mismatches). The IR share check, flat
+timing, the hand-off views and the co-simulation were not run on r24a with r24t.

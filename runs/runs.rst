@@ -552,9 +552,9 @@ routing on. Area is standard-cell area without SRAMs.
    * - r24t
      - ulc_top, ecda235, on r24a's abstract, the east channel with a hard blockage (eight threads)
      - abstract to final stage; whole recorded sign-off run
-     - +10.1 (ECO stage, extracted)
+     - +10.1 (sign-off, SS; SIGNOFF FAIL on electrical)
      - 0
-     - +0.9 at FF (ECO stage, extracted)
+     - +0.9 at FF (sign-off)
      - 0
      - 0 (router)
      - 15,882 with fill (final stage)

@@ -18,7 +18,7 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_revi
 | Downdate time | fault flag to `fault_done` within 24,000 clocks, the second of two chains flagged together within the stated 43,224 | 19,936, and 39,870 for the second | r14 |
 | Coverage | 90% of lines and branches | top 99.75% and 99.50%, partition 100% and 100% | r15b, r24a |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 96.7% (95.0%), partition 93.3% (100%) | r15b, r24a |
-| Setup and hold per level | slack at least 0 at SS and FF, both modes | partition setup +23.4 ps at SS, hold +23.3 ps at SS and +11.1 ps at FF; top setup +16.6 ps at SS, hold +3.7 ps at FF (met) | r18a, r19b |
+| Setup and hold per level | slack at least 0 at SS and FF, both modes | partition setup +31.2 ps at SS, hold +32.8 ps at SS and +7.3 ps at FF; top setup +10.1 ps at SS, hold +14.9 ps at SS and +0.9 ps at FF (met) | r24a, r24t |
 | Flat timing, both levels | slack at least 0 at SS and FF | setup +16.6 ps at SS in `func` and +453.6 ps in `shift`, hold +13.2 ps at SS and +3.7 ps at FF in both modes (met, with the 2 ps margin that the flow aims at) | r18a with r19b |
 | Cells per level | synthesized at most 90,000 a partition and 81,000 at the top, ceilings 120,000 and 108,000 | partition 59,952 in sign-off's count, top 53,731 in Yosys's count (sign-off's size check passes at both) | r18a, r19b |
 | Die area per level | outline goals of at most 27,282 um2 a partition and 131,625 um2 at the top | partition 27,281.6 um2 (149.472 x 182.52 um), top 131,624.74 um2 (355.32 x 370.44 um) | r18a, r19b |
@@ -51,8 +51,10 @@ not recorded, had passed the same checks (record `runs/r23_hold_cells.rst`).
 
 The top r24t, built on r24a's abstract at the same commit with the channel between the east partitions under a
 hard blockage, routed with 0 violations and passes the project's floorplan check. Its whole recorded sign-off
-run fails electrical on one pin over the slew limit (`ulc_top:electrical`), so the top is not signed off; the
-rest of that run is in `runs/r24_rebuild.rst`.
+run ended `SIGNOFF FAIL` at commit ecda235: electrical failed on one pin over the slew limit
+(`ulc_top:electrical`), rtl and ir stayed open on their 'tool:' rows, and the other 26 checks passed (setup
++10.1 ps at SS, hold +0.9 ps at FF). So the change is not yet in a signed-off top. Flat timing, the IR share
+check, the hand-off views and the co-simulation have not been run on r24a with r24t.
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
