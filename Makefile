@@ -20,8 +20,8 @@ ci-function:
 	signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-top
 	signoff run signoff/ulc_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-part
 
-# partition flow through placement, with the floorplan and scan targets
-ci-flow: part-place part-check-floorplan
+# partition flow through placement, with the floorplan and scan targets, and the ECO's drivers step
+ci-flow: part-place part-check-floorplan eco-drivers-test
 
 # constraints and taps, before routing
 ci-early: part-place top-synth

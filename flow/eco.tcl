@@ -87,8 +87,9 @@ if {$global_mode eq "incremental"} {
 }
 # Buffer removal stays off: merging a removed buffer's two nets needs global routes for both, and the
 # routed top's nets have only their wires (GRT-0703 in the first pass).
-# ECO_STEPS names the steps, in this order: spread (cells apart in a crowded window), drivers (stronger
-# drivers for pins over the slew limit on the routed wires), design (slew and capacitance), setup, hold.
+# ECO_STEPS names the steps, in this order: spread (cells apart in a crowded window), drivers (repeaters and
+# stronger drivers for pins over the slew limit on the routed wires), design (slew and capacitance), setup,
+# hold.
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {design setup hold}}]
 foreach step $steps {
   if {$step ni {spread drivers design setup hold}} { error "eco: unknown step $step in ECO_STEPS" }
@@ -103,52 +104,18 @@ if {"spread" in $steps} {
   if {![info exists ::env(ECO_SPREAD)] || [llength $::env(ECO_SPREAD)] == 0} { error "eco: step spread without ECO_SPREAD" }
   set spread_cells [pad_windows $::env(ECO_SPREAD) eco]
 }
-# Drivers: repair_design below judges slew on placement estimates, which can read a routed net under its
-# limit while the extracted wires put it over (the top's scan_in[2] input buffer in run r20b: 324 ps against
-# 320 at SS on the extracted wires, left alone at every repair). Each buffer or inverter that drives a pin
-# over the slew limit on the extracted parasitics is resized to the smallest flavour-mate with at least twice
-# its drive; legalization and routing then treat it as any resized cell.
-proc stronger_master {master_name} {
-  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master_name -> kind drive suffix flavour]} { return {} }
-  set best {}
-  set best_drive 0
-  foreach candidate [[ord::get_db] getLibs] {
-    foreach master [$candidate getMasters] {
-      if {![regexp "^${kind}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other]} continue
-      if {$other < 2 * $drive} continue
-      if {$best eq {} || $other < $best_drive} { set best [$master getName]; set best_drive $other }
-    }
-  }
-  return $best
-}
+# Drivers: repeaters on long wires and stronger drivers on short ones for the pins over the slew limit on
+# the extracted parasitics (flow/eco_drivers.tcl). ECO_REPEATER_SPAN (um) is the longest stretch of wire
+# that the step leaves to a single driver, and ECO_REPEATER_CELL the repeaters' cell.
+source [file dirname [info script]]/eco_drivers.tcl
 if {"drivers" in $steps} {
-  set handle [open $reports/6_eco.before.electrical.rpt]
-  set section {}
-  set resized {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-    if {$section ne "slew" || ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    # the report prints names without the escapes that the database keeps before brackets
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: no cell for pin $pin_name in the slew report" }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {[dict exists $resized [$driver getName]]} continue
-      set master [stronger_master [[$driver getMaster] getName]]
-      if {$master eq {}} { puts "eco: driver [$driver getName] of $pin_name ([[$driver getMaster] getName]) is no buffer or inverter, left to repair_design"; continue }
-      puts "eco: driver [$driver getName] of $pin_name, [[$driver getMaster] getName] to $master"
-      replace_cell [$driver getName] $master
-      dict set resized [$driver getName] $master
-    }
+  foreach name {ECO_REPEATER_SPAN ECO_REPEATER_CELL} {
+    if {![info exists ::env($name)]} { error "eco: step drivers without $name" }
   }
-  close $handle
-  puts "eco: [dict size $resized] drivers resized for the slew limit"
+  set counts [eco_repair_drivers $block $reports/6_eco.before.electrical.rpt $::env(ECO_REPEATER_SPAN) $::env(ECO_REPEATER_CELL)]
+  puts "eco: [dict get $counts resized] drivers resized, [dict get $counts repeaters] repeaters in [dict get $counts chains] chains, [dict get $counts left] pins left to repair_design for the slew limit"
   report_corner_slack $reports/6_eco.after_drivers.rpt
+  report_check_types -max_slew -max_capacitance -violators > $reports/6_eco.after_drivers.electrical.rpt
 }
 if {"design" in $steps} {
   set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]

@@ -115,7 +115,7 @@ PART_ECO_GLOBAL_ROUTE := full
 PART_ECO_SPREAD :=
 
 $(PART_DIR)/6_eco.inputs: $(PART_DIR)/6_swap.odb FORCE
-	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE) $(PART_ECO_SPREAD))
+	$(call content_stamp,$(PART_DIR)/6_swap.odb $(PART_DIR)/6_route.spef flow/eco.tcl flow/eco_drivers.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/corners.tcl flow/setup.tcl flow/wire_rc.tcl $(part_sdc),$(part_route_settings) $(PART_ECO_ROUTE_PASSES) $(PART_ECO_SLEW_MARGIN) $(PART_ECO_HOLD_MARGIN_PS) $(PART_ECO_STEPS) $(PART_ECO_GLOBAL_ROUTE) $(PART_ECO_SPREAD))
 
 $(PART_DIR)/6_eco.odb: $(PART_DIR)/6_eco.inputs
 	$(part_back_environment) LEVEL=part ECO_SOURCE=6_swap ECO_SPEF=$(PART_DIR)/6_route.spef ECO_STEPS="$(PART_ECO_STEPS)" ECO_SPREAD="$(PART_ECO_SPREAD)" \

@@ -53,10 +53,13 @@ TOP_ECO_SIGNAL_LAYERS := $(TOP_SIGNAL_LAYERS)
 TOP_ECO_SETUP_MARGIN_PS := 10
 # Flat timing must keep +2 ps of hold at SS and FF, and read +0.1 and +0.8 ps on r14 with a margin of 3.
 TOP_ECO_HOLD_MARGIN_PS := 6
-# Drivers of pins over the slew limit on the extracted wires first (flow/eco.tcl), then the repairs.
+# Pins over the slew limit on the extracted wires first (flow/eco_drivers.tcl): repeaters along wires
+# longer than the span, stronger drivers on shorter ones; then the repairs.
 TOP_ECO_STEPS := drivers design setup hold
+TOP_ECO_REPEATER_SPAN_UM := 100
+TOP_ECO_REPEATER_CELL := BUFx12f_ASAP7_75t_L
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
-	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_STEPS))
+	$(call content_stamp,$(TOP_DIR)/6_route.odb flow/extract.tcl $(abstract_views) flow/eco.tcl flow/eco_drivers.tcl flow/spread.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/corners.tcl flow/top_kit.tcl flow/wire_rc.tcl $(top_sdc),$(top_route_settings) $(TOP_ECO_SIGNAL_LAYERS) $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_HOLD_MARGIN_PS) $(TOP_ECO_STEPS) $(TOP_ECO_REPEATER_SPAN_UM) $(TOP_ECO_REPEATER_CELL))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	# the routed database's parasitics, extracted in a session of their own
@@ -64,7 +67,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	  openroad -exit -no_splash -threads $(TOP_THREADS) flow/extract.tcl \
 	  > $(TOP_DIR)/logs/6_route.extract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_route.extract.log; exit 1; }
 	$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES) ECO_SIGNAL_LAYERS=$(TOP_ECO_SIGNAL_LAYERS) ECO_STEPS="$(TOP_ECO_STEPS)" \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(TOP_THREADS) flow/eco.tcl \
+	  ECO_REPEATER_SPAN=$(TOP_ECO_REPEATER_SPAN_UM) ECO_REPEATER_CELL=$(TOP_ECO_REPEATER_CELL) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) openroad -exit -no_splash -threads $(TOP_THREADS) flow/eco.tcl \
 	  > $(TOP_DIR)/logs/6_eco.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_eco.log; exit 1; }
 	$(call eco_route,$(top_back_environment) LEVEL=top ROUTE_PASSES=$(TOP_ROUTE_PASSES),$(TOP_DIR),$(TOP_THREADS))
 	@cat $(TOP_DIR)/reports/6_eco.before.rpt $(TOP_DIR)/reports/6_eco.summary.rpt

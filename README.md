@@ -95,7 +95,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 
 which runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage`
 on the partition, the testbench again with four combining MACs, the partition flow through placement with the
-floorplan and scan check, and `signoff run --early` on both levels.
+floorplan and scan check, the test of the ECO stage's drivers step, and `signoff run --early` on both levels.
 
 ## Make targets
 
@@ -108,8 +108,9 @@ floorplan and scan check, and `signoff run --early` on both levels.
 | `make top-place` | partition abstract, top synthesis, floorplan, power grid and placement in `build/ulc_top/` |
 | `make part-cts part-route part-final` | the partition's clock tree, routing, fill, GDS and extracted views |
 | `make part-swap` | the partition's timing repair by threshold-voltage swaps on its routed database, which moves no cell and changes no wire |
-| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed: the top's resizes drivers over the slew limit on the extracted wires first, then repairs slew, setup and hold, and its final stage reads it; the partition's, with an optional spread step, is outside its chain, since its routing did not converge |
+| `make part-eco top-eco` | timing repair on a routed level's parasitics, then routing of what changed: the top's first mends each pin over the slew limit on the extracted wires, with repeaters along a wire longer than 100 um and a stronger driver on a shorter one, then repairs slew, setup and hold, and its final stage reads it; the partition's, with an optional spread step, is outside its chain, since its routing did not converge |
 | `make top-cts top-route top-final` | the top's H-tree and spine trees, routing, fill and GDS |
+| `make eco-drivers-test` | the ECO stage's drivers step on a small routed case: two repeaters on a 265 um wire bring its registers under the slew limit, and resizing alone is seen to fail |
 | `make checks` | the project's checks of SLVT, hold buffers, floorplan, partial-sum hop, four-state simulation and IR shares |
 | `make scan-shift` | the scan shift simulation of both levels' final netlists |
 | `make flat-timing` | flat timing and clock figures across both levels from the sign-off runs' netlists and SPEF |
