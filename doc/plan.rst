@@ -1277,8 +1277,12 @@ Flow and tools
 - The channel between the east partitions has a hard blockage and no rows, and the west one, which carries the
   ring and its repeaters, a soft blockage. The top of record r23t was built with a soft blockage and rows there,
   and placement and legalization put 19 logic cells of the spine's readback selection into that channel's mouth,
-  so the project's floorplan check fails on r23t; a placement of r23t's netlist with the hard blockage (trial
-  r23p) put no logic cell in any channel, and no top has been routed with it.
+  so the project's floorplan check fails on r23t; r24t, routed with the hard blockage, has no logic cell in
+  any channel.
+- The top's ECO stage mends a pin over the slew limit on a wire longer than 100 um with repeaters placed on the
+  straight line from its driver and legalized there; the router may still take the wire round a partition.
+  A register whose output is over the limit has no stronger flavour-mate and is left to repair_design, which
+  judges slew on placement estimates. The stage's result is judged only by the sign-off run's electrical check.
 - ``flow/port_registers.tcl`` repeats one search for input and output registers, and ``checks/rtl_cosim.py`` two
   short stimulus loops (the ``duplicates`` tool lists both).
 - The two levels' synthesis scripts, their route scripts, and a procedure of the top's clock-tree and final

@@ -559,3 +559,23 @@ routing on. Area is standard-cell area without SRAMs.
      - 0 (router)
      - 15,882 with fill (final stage)
      - r24_rebuild
+   * - r25a
+     - ulc_part, 8523ee8 (r24a's flow, built again from synthesis)
+     - synthesis to final stage; whole recorded sign-off run started
+     - +31.2 (swap stage, SS)
+     - 0
+     - +7.3 at FF (swap stage)
+     - 5 gcells after repair
+     - 0 (router)
+     - 18,460 with fill (final stage)
+     - r25_long_wires
+   * - r25t
+     - ulc_top, 8523ee8, on r25a's abstract, repeaters on long wires in the ECO stage (eight threads)
+     - abstract to ECO stage
+     - +11.0 (ECO stage's setup repair, SS, extracted parasitics before rerouting)
+     - 0
+     -
+     - 0
+     -
+     -
+     - r25_long_wires

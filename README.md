@@ -44,17 +44,20 @@ The RTL of this commit holds the ring reset and queued-kind change of commit dbc
 RTL freeze). `make sim` passed all twelve runs at commit 77a11c4 (48.1 s), and sign-off's bench check passed
 16 of 16 on this RTL, where it fails three runs on the RTL before the change (record `runs/r20_ring_reset.rst`).
 
-The partition with this change is signed off: r24a, built from synthesis at commit ecda235 (record
-`runs/r24_rebuild.rst`), ended its whole recorded sign-off run `SIGNOFF PASS` (28 checks passed; figures in
-`runs/signoff.csv`). Its layout is r23b's built again: every stage read as in r23b, whose first sign-off run,
-not recorded, had passed the same checks (record `runs/r23_hold_cells.rst`).
+The change lies wholly in the spine, so it is signed off only with a signed-off top, and no signed-off top
+holds it yet. The last layouts that finished sign-off are, for the partition, r24a at commit ecda235
+(`SIGNOFF PASS`, 28 checks passed; figures in `runs/signoff.csv`), which holds no part of the change, and for
+the top, r24t at commit ecda235, which holds it and ended its whole recorded sign-off run `SIGNOFF FAIL`:
+electrical failed on one pin over the slew limit, 259 um from its driver (`ulc_top:electrical`), rtl and ir
+stayed open on their 'tool:' rows, and the other 26 checks passed (setup +10.1 ps at SS, hold +0.9 ps at FF;
+record `runs/r24_rebuild.rst`).
 
-The top r24t, built on r24a's abstract at the same commit with the channel between the east partitions under a
-hard blockage, routed with 0 violations and passes the project's floorplan check. Its whole recorded sign-off
-run ended `SIGNOFF FAIL` at commit ecda235: electrical failed on one pin over the slew limit
-(`ulc_top:electrical`), rtl and ir stayed open on their 'tool:' rows, and the other 26 checks passed (setup
-+10.1 ps at SS, hold +0.9 ps at FF). So the change is not yet in a signed-off top. Flat timing, the IR share
-check, the hand-off views and the co-simulation have not been run on r24a with r24t.
+The top's ECO stage now puts repeaters on such a wire (commit 8523ee8). Both levels are being built again at
+that commit (record `runs/r25_long_wires.rst`): the partition r25a read as r24a at every stage, and the top
+r25t, on r25a's abstract, read as r24t up to routing; its ECO stage put two repeaters on each of the two wires
+over 100 um that broke the slew limit. r25t's final stage and its sign-off run have not finished at this
+commit. Flat timing, the IR share check, the hand-off views and the co-simulation have not been run on a top
+that holds the change.
 
 Closed:
 - Specification, interface, review, bit-exact model and full-size RTL, frozen at 07e976b (later changes in
@@ -63,14 +66,16 @@ Closed:
   the change (ring run, commit bdbe246; faults run, commit 381caad).
 - The partial sum's upper clamp reached by the extremes run and no longer excluded from coverage; the
   handshakes run in sign-off's and CI's run list.
-- The partition with this RTL: r24a, `SIGNOFF PASS` at commit ecda235, scan shift passed (4 chains, 2,089
-  cycles).
+- The partition: r24a, `SIGNOFF PASS` at commit ecda235, scan shift passed (4 chains, 2,089 cycles). It holds
+  no part of the RTL change, which lies in the spine.
 - The top's floorplan check: no logic cell over a channel in r24t.
+- The ECO stage's repair of pins over the slew limit on long routed wires, with its test (`make
+  eco-drivers-test`, in CI).
 
 Open, each a row of `signoff/pending` where it is sign-off's:
 - `ulc_top:electrical`: in r24t, `u_final_add/word_data[69]_reg/D` at 411.3 ps at SS against the 320 ps slew
-  limit, driven by one buffer 259 um away; the ECO stage resized that buffer and needs to put a repeater on
-  such a wire instead. The top with this RTL is not signed off until a top with that repair passes a whole
+  limit, driven by one buffer 259 um away, which the ECO stage resized where the wire needed repeaters. The
+  top with this RTL is not signed off until r25t, whose ECO stage puts repeaters there, passes a whole
   sign-off run.
 - `flat_timing`: flop skew 148.4 ps against 100 and insertion delay 611.4 ps against 595 at SS (r18a with
   r19b). r24t's tree stage put the spine's core tap at 501.0 ps against its 474.1 ps target.
