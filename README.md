@@ -5,7 +5,7 @@ chains of one 100 MHz carrier into four MIMO layers, one subcarrier at a time, a
 rank-one downdate when a chain fails. It is built in ASAP7 at 1,105.92 MHz as a spine (`ulc_top`) around four
 copies of one hardened partition (`ulc_part`), with 22 SRAMs on a 355.32 x 370.44 um die.
 
-<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r23t: four partitions around the spine">
+<img src="runs/ulc_top_route.png" width="360" alt="The routed top of run r25t: four partitions around the spine">
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/design_review.rst`, `doc/integration.rst`.
 
