@@ -561,21 +561,21 @@ routing on. Area is standard-cell area without SRAMs.
      - r24_rebuild
    * - r25a
      - ulc_part, 8523ee8 (r24a's flow, built again from synthesis)
-     - synthesis to final stage; whole recorded sign-off run started
-     - +31.2 (swap stage, SS)
+     - synthesis to final stage; whole recorded sign-off run, SIGNOFF PASS
+     - +31.2 (sign-off, SS)
      - 0
-     - +7.3 at FF (swap stage)
+     - +7.3 at FF (sign-off)
      - 5 gcells after repair
-     - 0 (router)
-     - 18,460 with fill (final stage)
+     - 0 (router and drc)
+     - 9,168
      - r25_long_wires
    * - r25t
      - ulc_top, 8523ee8, on r25a's abstract, repeaters on long wires in the ECO stage (eight threads)
-     - abstract to ECO stage
-     - +11.0 (ECO stage's setup repair, SS, extracted parasitics before rerouting)
+     - abstract to final stage; whole recorded sign-off run started; flat timing with r25a
+     - +10.7 (sign-off's slack check, SS)
      - 0
-     -
+     - +0.9 at FF (sign-off's slack check)
      - 0
-     -
-     -
+     - 0 (router)
+     - 15,882 with fill (final stage)
      - r25_long_wires

@@ -1,12 +1,13 @@
-Hand-off views of run r19
-=========================
+Hand-off views of runs r19 and r25
+==================================
 
 ``make views`` writes the views that go to chip integration from the final databases of both levels: GDS,
 LEF, Liberty at SS, TT and FF, the final netlists, SPEF at each extraction corner and a plain SDC for each mode
 and corner. This record lists the files that it built from the databases of the runs of record (partition
 r18a, top r19b) and the comparison of the plain SDC with the project's constraints. The views were first
 built from run r14 (digests in this record's history); the release run will build them again from its own
-databases.
+databases. They were built again from r25a and from r25t, the top that holds the RTL change of commit dbc7b1f (section Run r25,
+at the end); the sections before it describe the views and give r19's figures.
 
 The run read the databases and sign-off runs in place (``build/ulc_part/6_final.odb`` with r18a's run,
 ``build/ulc_top/6_final.odb`` with r19b's), one thread a session: the partition's views first, while the top
@@ -310,3 +311,85 @@ Left open
   across both levels. The partition's Liberty and LEF are the abstract that the top and its sign-off run used.
 - The comparison covers the worst paths and each port's worst slack at SS and FF. The TT files were written the
   same way and not compared.
+
+Run r25
+-------
+
+``make views`` built every view again from the final databases of r25a and r25t (commit 8523ee8), with the
+SPEF of r25a's whole sign-off run and of r25t's run in ``build/signoff/ulc_top``, read once its parasitics
+check had passed and while its other checks still ran (make's ``-o`` on both levels' final files, so that no
+stage was rebuilt; one thread a session, ``make -j2``). The digests are in ``build/views/MANIFEST``. All eight
+sessions of the comparison passed::
+
+  ulc_part func SS
+    check group   endpoint                                                         original      handoff difference
+    setup all     u_downdate/g_buffer[0].u_gate/u_icg/ENA                           31.2097      31.2097   0.0000 ok
+    setup inputs  sample_valid_reg/D                                                39.6295      39.6295   0.0000 ok
+    setup outputs rb_rdata[102]                                                     64.7033      64.7031   0.0002 ok
+    hold  all     partial_in[48]_reg/D                                              32.7650      32.7651   0.0001 ok
+    hold  inputs  partial_in[48]_reg/D                                              32.7650      32.7651   0.0001 ok
+    hold  outputs ps_out_data[60]                                                   76.3938      76.3938   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0002 ps at dd_done (setup)
+  ulc_part func FF
+    check group   endpoint                                                         original      handoff difference
+    setup all     sample_valid_reg/D                                               191.6022     191.6021   0.0001 ok
+    setup inputs  sample_valid_reg/D                                               191.6022     191.6021   0.0001 ok
+    setup outputs rb_rdata[122]                                                    199.4815     199.4815   0.0000 ok
+    hold  all     u_arbiter/sram_wdata[49]_reg/D                                     7.3475       7.3475   0.0000 ok
+    hold  inputs  partial_in[48]_reg/D                                              15.8146      15.8146   0.0000 ok
+    hold  outputs ps_out_data[71]                                                   33.7916      33.7916   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at dd_a[105] (setup)
+  ulc_part shift SS
+    check group   endpoint                                                         original      handoff difference
+    setup all     partial_in[127]_reg/D                                           3621.4214    3621.4219   0.0005 ok
+    setup inputs  partial_in[127]_reg/D                                           3621.4214    3621.4219   0.0005 ok
+    setup outputs rb_rdata[102]                                                   3703.0232    3703.0237   0.0005 ok
+    hold  all     partial_in[48]_reg/D                                              32.7650      32.7651   0.0001 ok
+    hold  inputs  partial_in[48]_reg/D                                              32.7650      32.7651   0.0001 ok
+    hold  outputs ps_out_data[60]                                                   76.3938      76.3938   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at ps_out_data[141] (setup)
+  ulc_part shift FF
+    check group   endpoint                                                         original      handoff difference
+    setup all     partial_in[127]_reg/D                                           3768.6699    3768.6702   0.0003 ok
+    setup inputs  partial_in[127]_reg/D                                           3768.6699    3768.6702   0.0003 ok
+    setup outputs rb_rdata[122]                                                   3837.8018    3837.8018   0.0000 ok
+    hold  all     u_arbiter/sram_wdata[49]_reg/D                                     7.3475       7.3475   0.0000 ok
+    hold  inputs  partial_in[48]_reg/D                                              15.8146      15.8146   0.0000 ok
+    hold  outputs ps_out_data[71]                                                   33.7916      33.7916   0.0000 ok
+    ports: 980 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0005 ps at dd_read_idle (setup)
+  ulc_top func SS
+    check group   endpoint                                                         original      handoff difference
+    setup all     u_detector/dead[25]_reg/D                                         10.6524      10.6524   0.0000 ok
+    setup inputs  u_ctrl/u_load_router/capture_data[43]_reg/D                       17.3686      17.3686   0.0000 ok
+    setup outputs ld_ready                                                         103.5453     103.5453   0.0000 ok
+    hold  all     u_ctrl/u_gram_high/rdata[48]_reg/SI                               15.5138      15.5138   0.0000 ok
+    hold  inputs  u_ctrl/ring_reset_pipe[0]_reg/SI                                  39.9125      39.9125   0.0000 ok
+    hold  outputs scan_out[17]                                                      86.4370      86.4370   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0000 ps at ring_in_data[1] (hold)
+  ulc_top func FF
+    check group   endpoint                                                         original      handoff difference
+    setup all     u_ctrl/u_load_router/capture_data[43]_reg/D                      134.0488     134.0488   0.0000 ok
+    setup inputs  u_ctrl/u_load_router/capture_data[43]_reg/D                      134.0488     134.0488   0.0000 ok
+    setup outputs ld_ready                                                         245.3694     245.3693   0.0001 ok
+    hold  all     u_ctrl/u_fault_ctrl/requeue[19]_reg/SI                             0.9384       0.9384   0.0000 ok
+    hold  inputs  u_ctrl/ring_reset_pipe[0]_reg/SI                                   5.2775       5.2775   0.0000 ok
+    hold  outputs scan_out[17]                                                      43.9117      43.9117   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0001 ps at fault_done (setup)
+  ulc_top shift SS
+    check group   endpoint                                                         original      handoff difference
+    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D                             505.3519     505.3519   0.0000 ok
+    setup inputs  u_reset/u_sync/rst_n_sync_reg/RESETN                             643.1695     643.1695   0.0000 ok
+    setup outputs scan_out[14]                                                    4249.5771    4249.5767   0.0004 ok
+    hold  all     u_ctrl/u_gram_high/rdata[48]_reg/SI                               15.5138      15.5138   0.0000 ok
+    hold  inputs  u_ctrl/ring_reset_pipe[0]_reg/SI                                  39.9125      39.9125   0.0000 ok
+    hold  outputs scan_out[17]                                                      86.4370      86.4370   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at out_tdata[103] (setup)
+  ulc_top shift FF
+    check group   endpoint                                                         original      handoff difference
+    setup all     u_ctrl/u_core_rst_in_ring/meta_reg/D                             596.3656     596.3656   0.0000 ok
+    setup inputs  u_reset/u_sync/rst_n_sync_reg/RESETN                             731.5936     731.5936   0.0000 ok
+    setup outputs scan_out[14]                                                    4491.1113    4491.1118   0.0005 ok
+    hold  all     u_ctrl/u_fault_ctrl/requeue[19]_reg/SI                             0.9384       0.9384   0.0000 ok
+    hold  inputs  u_ctrl/ring_reset_pipe[0]_reg/SI                                   5.2775       5.2775   0.0000 ok
+    hold  outputs scan_out[17]                                                      43.9117      43.9117   0.0000 ok
+    ports: 458 compared, 0 differ by more than 0.5 ps; largest difference within it 0.0010 ps at out_tdata[59] (setup)
