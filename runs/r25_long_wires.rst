@@ -94,5 +94,7 @@ databases: SLVT share (partition 2.0%, top 3.1%), hold buffers (7.00% and 1.38%)
 5.508 um, 0 logic cells over a channel, spine utilization 57.4%), partial-sum hop and the four-state
 simulation (400 cycles after both resets).
 
+Scan shift passed on r25t with its four partition copies linked in (21 chains, 2,960 cycles, 0 mismatches).
+
 Not run on r25t: the IR share check (``make checks-ir``), which reads the top's sign-off report, and the
 co-simulation on its final netlist.

@@ -61,7 +61,8 @@ wires (record `runs/r25_long_wires.rst`):
   modes (hold +0.9 ps at FF), tap spread 1.2 ps met, flop skew 151.4 ps and insertion delay 626.1 ps at SS
   missed (row `flat_timing`). The hand-off views were built from r25a and r25t, and their SDC comparison
   passed in all eight sessions (`runs/views.rst`). The project's checks of SLVT, hold buffers, floorplan,
-  partial-sum hop and four-state simulation passed on r25a and r25t.
+  partial-sum hop and four-state simulation passed on r25a and r25t, and so did scan shift (top: 21 chains,
+  2,960 cycles).
 - Not run on r25t: the IR share check, which reads the top's sign-off report, and the co-simulation on its
   final netlist.
 
